@@ -100,6 +100,49 @@ sources.VSS = [
   ["M9", 288.36, 251.985], ["M9", 288.36, 257.985], ["M9", 288.36, 263.985],
 ]
 
+# register port and resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.release_n", "u_reset_cfg.release_n"]
+reason = "rst_n is released through a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.release_n", "u_cfg_reset_clk.release_n"]
+reason = "rst_cfg_n is released through a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_toggle"]
+reason = "request toggle of the register port, clk_cfg to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.ack_toggle"]
+reason = "acknowledge toggle of the register port, clk to clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_in_reset"]
+reason = "the clk side of the port waits until it has seen the clk_cfg side in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "held in clk_cfg from the request until its acknowledge, and taken in clk after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_data_hold"]
+reason = "read data held in clk until the next request, and taken in clk_cfg after the synchronized acknowledge toggle"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[31]"]
+reason = "bit 31 of the symbol word is reserved and ignored"
+
 [[macro]]
 name = "bps_tile"
 lef = "build/flow/bps_tile/views/bps_tile.lef"

@@ -1,0 +1,297 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/common/report.tcl
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+
+read_db $::env(RESULTS_DIR)/5_2_route_base.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Timing here is estimated from placement, so that new and old nets are
+# estimated alike. The global router holds no routes of nets that are
+# already wired, so neither its estimate nor its incremental mode serves.
+# Against extraction the placement estimate read the worst setup path 20 ps
+# better and fast-corner hold 30 ps worse, so setup is repaired with a margin
+# and hold is left to a round on the extracted layout.
+estimate_parasitics -placement
+report_placed $::env(REPORTS_DIR)/5_2_eco_before.rpt
+
+# state before the edits
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set state [$net getName] [net_pins $net]
+  }
+  return $state
+}
+
+set instances_before [instance_state]
+set nets_before [net_state]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Cells that are new or resized are legalized around the others, which stay
+# where they were routed, and new nets get their global routes.
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::instances_before $name]
+        && [lindex [dict get $::instances_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {80 80}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc end_edits {} {
+  legalize
+  estimate_parasitics -placement
+}
+
+# scan enable tree
+# scan_en is held at 0 by case analysis in both the flow's timing and its
+# repair, so the flow leaves the port driving every scan flop directly. Its
+# sinks are grouped by place, each group gets a buffer, and the buffers are
+# grouped again until a few remain on the port's net.
+proc cluster {pins limit size} {
+  lassign [span $pins] dx dy
+  if {[llength $pins] <= $size && $dx + $dy <= $limit} {
+    return [list $pins]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap pin $pins { list [lindex [pin_point $pin] $axis] $pin }]]
+  set sorted [lmap entry $sorted { lindex $entry 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $size] \
+    [cluster [lrange $sorted $half end] $limit $size]]
+}
+
+# a buffer at x, y (dbu) in front of the given pins of one signal net
+proc buffer_signal {name master x y pins} {
+  set block [ord::get_db_block]
+  set source [[lindex $pins 0] getNet]
+  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setSourceType TIMING
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc buffer_tree {net_name levels} {
+  set net [$::block findNet $net_name]
+  set buffers 0
+  set level 0
+  foreach {master limit size} $levels {
+    incr level
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] <= $size} break
+    set index 0
+    foreach group [cluster $sinks [um $limit] $size] {
+      set points [lmap iterm $group { pin_point $iterm }]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+      buffer_signal ${net_name}_tree_${level}_[incr index] $master $x $y $group
+      incr buffers
+    }
+  }
+  utl::info FLW 980 "ECO: $net_name gets a tree of $buffers buffers."
+}
+
+buffer_tree scan_en {BUFx4f_ASAP7_75t_L 30 24 BUFx8_ASAP7_75t_L 100 12 BUFx12f_ASAP7_75t_L 400 8}
+end_edits
+
+# scan enable live for the repair of slew and load
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+end_edits
+
+# faster registers in the radius tracker's loop
+# The radii feed the ring decision and the decision feeds the next update,
+# so both halves of the loop are near the period at once and neither can
+# lend the other time. Registers that start or end a path within margin of
+# failing take the same footprint in the faster threshold flavour, which
+# needs no new wiring. The flow's list of cells keeps scan flops from the
+# resizer, which is why this is done here.
+proc faster_registers {margin} {
+  set swapped 0
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_property $pin is_port]} continue
+      lappend names [get_cells -of_objects $pin]
+    }
+  }
+  foreach cell [lsort -unique $names] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![string match SDF*_ASAP7_75t_L $master] && ![string match DFF*_ASAP7_75t_L $master]} continue
+    set faster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+  utl::info FLW 981 "ECO: $swapped registers on paths within $margin ps of failing take the SLVT flavour."
+}
+
+faster_registers 20
+estimate_parasitics -placement
+report_placed $::env(REPORTS_DIR)/5_2_eco_vt.rpt
+
+# ring constants borrow from the stage after
+# The per-ring constants leave the ring decision through an 8:1 select, and
+# the scaling stage that takes them had time to spare. Their registers get
+# one clock buffer more in front, each leaf net on its own.
+proc delay_registers {pattern master} {
+  set nets {}
+  foreach pin [get_pins $pattern] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend nets [$iterm getNet] $iterm
+  }
+  dict for {net loads} $nets {
+    lassign [pin_point [lindex $loads 0]] x y
+    buffer_pins eco_clock_delay $master $x $y $loads
+  }
+}
+
+proc group_slack {pattern direction} {
+  if {$direction eq "to"} {
+    set paths [find_timing_paths -path_delay max -to [get_pins $pattern/D] -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay max -from [get_pins $pattern/CLK] -group_path_count 1]
+  }
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set ::eco_delays 0
+foreach pattern {u_ring_track/offset* u_ring_track/points* u_ring_track/weight* u_ring_track/anchor* u_min_tree/column_held*} {
+  set into [group_slack $pattern to]
+  set out [group_slack $pattern from]
+  utl::info FLW 982 [format "ECO: %s slack %.1f ps into, %.1f ps out" $pattern $into $out]
+  if {$into < 0 && $out + $into >= 10} {
+        delay_registers $pattern/CLK BUFx4_ASAP7_75t_L
+    end_edits
+    utl::info FLW 983 [format "ECO: %s delayed, now %.1f ps into, %.1f ps out" $pattern \
+      [group_slack $pattern to] [group_slack $pattern from]]
+  }
+}
+
+# setup
+repair_timing_helper -setup -setup_margin 20
+end_edits
+report_placed $::env(REPORTS_DIR)/5_2_eco_repaired.rpt
+
+# clock-pin slew
+# The drivers of register clock pins slower than the limit, less a margin for
+# the slow corner, take the next larger buffer.
+proc clock_pin_drivers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+foreach pass {1 2} {
+    set resized 0
+  foreach name [clock_pin_drivers 56] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      incr resized
+    }
+  }
+  end_edits
+  utl::info FLW 984 "ECO: $resized clock drivers of slow register clock pins take a larger buffer."
+}
+
+check_placement -verbose
+
+# wires of every net whose pins changed, or whose cells were moved or resized
+set instances_after [instance_state]
+set changed {}
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+    dict set changed $name 1
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 985 "ECO: [dict size $changed] cells new, moved or resized; wires of $destroyed nets removed."
+
+global_connect
+report_placed $::env(REPORTS_DIR)/5_2_eco_placed.rpt
+
+# global routes for the nets without wires, which are the new and the
+# changed ones
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
+if {[env_var_exists_and_non_empty ECO_PLACE_ONLY]} {
+  exit
+}
+
+# detailed routing, as the flow's
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $::env(REPORTS_DIR)/drt_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 986 "ECO: nets are left unrouted."
+}
+report_design_area
+write_db $::env(RESULTS_DIR)/5_2_route.odb
