@@ -116,7 +116,8 @@ reason = "rst_cfg_n is released through a two-stage reset synchronizer in each c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request_toggle"]
-reason = "request toggle of the register port, clk_cfg to clk"
+gated_by = ["u_cfg_port.waiting_for_cfg"]
+reason = "request toggle of the register port, clk_cfg to clk; the clk side holds it clear until it has seen the clk_cfg side in reset"
 
 [[crossing]]
 scheme = "synchroniser"
