@@ -1,10 +1,12 @@
 """Print the supply bumps of the top as signoff [power] sources.
 
-Bumps sit on the M9 straps of pdn.tcl. Each rail has a bump on every second
+Bumps sit on the M9 straps of pdn.tcl, which eco_grid.tcl widens to 6 um,
+VDD to the east and VSS to the west. Each rail has a bump on every second
 strap of its own and every second row, on a 43.2 um grid, and the VSS grid is
 offset by half a pitch in y from the VDD grid. A bump is a 16 um pad, fed in
-three points along the strap under it. Bumps whose pad would reach the
-keep-out at the south-east corner are left out.
+nine points, three along the strap in each of three columns across it.
+Bumps whose pad would reach the keep-out at the south-east corner are left
+out.
 """
 
 DIE = (325.296, 299.97)
@@ -17,6 +19,7 @@ KEEPOUT = 35.0
 BUMP_PITCH = 2 * STRAP_PITCH
 PAD = 16.0
 POINTS = (-6.0, 0.0, 6.0)
+COLUMNS = (0.0, 2.2, 4.4)
 
 
 def straps(first):
@@ -50,7 +53,8 @@ def bumps(net):
 def main():
     for net in ("VDD", "VSS"):
         places = list(bumps(net))
-        points = [(round(x, 3), round(y + d, 3)) for x, y in places for d in POINTS]
+        side = 1 if net == "VDD" else -1
+        points = [(round(x + side * c, 3), round(y + d, 3)) for x, y in places for c in COLUMNS for d in POINTS]
         print(f"# {net}: {len(places)} bumps, {len(points)} points")
         print(f"sources.{net} = [")
         for start in range(0, len(points), 4):

@@ -50,14 +50,22 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 
 # Cells that are new or resized are legalized around the others, which stay
 # where they were routed, and new nets get their global routes.
+# A site of padding keeps a new or resized cell off the pins of its routed
+# neighbours: without it the detailed router found no access point on two
+# flops beside new cells (DRT-1231). A register that only changed flavour has
+# the same footprint and stays.
 proc legalize {} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::instances_before $name]
-        && [lindex [dict get $::instances_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set same [expr {[dict exists $::instances_before $name]
+      && [[[ord::get_db] findMaster [lindex [dict get $::instances_before $name] 0]] getWidth] == [[$inst getMaster] getWidth]}]
+    if {$same} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      dpl::set_padding_inst $inst 1 1
     }
   }
   detailed_placement -max_displacement {80 80}
@@ -196,16 +204,20 @@ proc group_slack {pattern direction} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# The update half of the loop (ring to the radii) is the short one, and the
+# decision half (radii to ring) had 40 ps to spare, so the radius registers
+# are clocked later too. Each step is one small buffer; a group takes another
+# while it still fails and the paths it launches keep 15 ps.
 set ::eco_delays 0
-foreach pattern {u_ring_track/offset* u_ring_track/points* u_ring_track/weight* u_ring_track/anchor* u_min_tree/column_held*} {
-  set into [group_slack $pattern to]
-  set out [group_slack $pattern from]
-  utl::info FLW 982 [format "ECO: %s slack %.1f ps into, %.1f ps out" $pattern $into $out]
-  if {$into < 0 && $out + $into >= 10} {
-        delay_registers $pattern/CLK BUFx4_ASAP7_75t_L
+foreach pattern {u_ring_track/g_radius* u_ring_track/offset* u_ring_track/points* u_ring_track/weight*
+  u_ring_track/anchor* u_min_tree/column_held*} {
+  foreach step {1 2 3} {
+    set into [group_slack $pattern to]
+    set out [group_slack $pattern from]
+    utl::info FLW 982 [format "ECO: %s slack %.1f ps into, %.1f ps out" $pattern $into $out]
+    if {$into >= 5 || $out + $into < 20} break
+    delay_registers $pattern/CLK BUFx2_ASAP7_75t_L
     end_edits
-    utl::info FLW 983 [format "ECO: %s delayed, now %.1f ps into, %.1f ps out" $pattern \
-      [group_slack $pattern to] [group_slack $pattern from]]
   }
 }
 

@@ -75,14 +75,15 @@ TOP_GLOBAL_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/global_route.tcl,\
 	$(TOP_CTS_KEY) $(call top_settings,global-route))
 TOP_ROUTE_KEY := $(call top_hash,,$(TOP_GLOBAL_ROUTE_KEY) $(call top_settings,detail-route))
 TOP_ECO_KEY := $(call top_hash,$(addprefix $(TOP_FLOW)/,eco.tcl clock_tree.tcl),$(TOP_ROUTE_KEY))
+TOP_GRID_KEY := $(call top_hash,$(TOP_FLOW)/eco_grid.tcl,$(TOP_ECO_KEY))
 TOP_FINAL_KEY := $(call top_hash,$(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,pre_final_report.tcl final_report.tcl),\
-	$(TOP_ECO_KEY) $(call top_settings,finish))
+	$(TOP_GRID_KEY) $(call top_settings,finish))
 TOP_PICTURE_KEY := $(call top_hash,$(TOP_FLOW)/picture.py,$(TOP_FINAL_KEY))
 
 TOP_ROUTE_CORES := 8
 TOP_ECO_CORES := 12
 TOP_CLOCK_CORNERS := slow typical fast
-TOP_LATER := $(addprefix $(TOP_STAMPS)/,cts-* global-route-* route-* eco-* final-* picture-*)
+TOP_LATER := $(addprefix $(TOP_STAMPS)/,cts-* global-route-* route-* eco-* grid-* final-* picture-*)
 
 # clock arrivals, slew and port registers, each corner in a session of its own
 # These only report, so their scripts stay out of the stage keys, and
@@ -94,7 +95,7 @@ top_clocks = $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_ORFS) CORNERS=$(corner)
 TOP_REPORT = $(TOP_ORFS) CORNERS=slow TIMING_ODB=3_place.odb TIMING_SDC=3_place.sdc RUN_LOG_NAME_STEM=3_place_timing \
 	RUN_SCRIPT=$(TOP_FLOW)/report_timing.tcl run > $(TOP_REPORTS)/3_place_timing.rpt
 
-.PHONY: top-views synth-top floorplan-top place-top cts-top global-route-top route-top eco-top final-top picture-top \
+.PHONY: top-views synth-top floorplan-top place-top cts-top global-route-top route-top eco-top grid-top final-top picture-top \
 	report-top clocks-top check-floorplan-top check-floorplan-case
 
 top-views:
@@ -116,7 +117,8 @@ cts-top: place-top $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 global-route-top: cts-top $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_ROUTE_KEY)
 route-top: global-route-top $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 eco-top: route-top $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
-final-top: eco-top $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
+grid-top: eco-top $(TOP_STAMPS)/grid-$(TOP_GRID_KEY)
+final-top: grid-top $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 picture-top: final-top $(TOP_STAMPS)/picture-$(TOP_PICTURE_KEY)
 
 $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | top-views
@@ -160,21 +162,28 @@ $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_ROUTE_KEY): | $(TOP_STAMPS)/cts-$(TOP_CT
 # The routed database is kept as the ECO's start, since the ECO writes the
 # flow's 5_2_route.odb.
 $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_ROUTE_KEY)
-	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
+	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_base.odb
 	touch $@
 
 # scan enable tree, setup and clock-slew fixes on the routed top (eco.tcl)
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
-	rm -f $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
+	rm -f $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco.odb
+	touch $@
+
+# wider M8 and M9 straps with their vias (eco_grid.tcl); no signal wire moves
+$(TOP_STAMPS)/grid-$(TOP_GRID_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+	rm -f $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_grid.tcl RUN_LOG_NAME_STEM=5_2_grid run
 	touch $@
 
 # fill, extraction and the final report, the GDS with the tiles' layout
 # merged, and the clocks at each corner
-$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/grid-$(TOP_GRID_KEY)
 	test -f $(TOP_VIEWS)/bps_tile.gds || { echo "error: no routed tile GDS in $(TOP_VIEWS)"; exit 1; }
 	rm -f $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
