@@ -341,15 +341,17 @@ Clock tree
 
 ``clk`` enters on the west edge at the spine. A trunk along the spine feeds the top's flops and the sixteen tile clock pins, which sit at the middle of each tile's pin edge. The tree is balanced against each tile's insertion delay as its Liberty view gives it, so that the top's registers and the tiles' registers see the same mean arrival. ``clk_cfg`` has a small tree in the west strip. Port budgets count from the mean clock arrival at the top's registers, so the registers on port paths are kept within 5% of the period of that mean.
 
+Clock skew is used on purpose in two places, both inside the top. The learned radii and the ring decision form a loop of two cycles, and the radius registers are clocked later than the decision registers, so that the update borrows time from the decision. The registers of the ring's constants (points, weight, offset, anchor flag) are clocked later than the ring decision, so that the 8:1 select of the constants borrows from the scaling stage after it. Neither touches a port register.
+
 Power grid
 ----------
 
-The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh of 1.6 um straps on a 21.6 um pitch over the whole die, which reaches each tile's M5 pins through a macro grid. No supply shape or row enters the keep-out. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
+The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the whole die, which reaches each tile's M5 pins through a macro grid. The mesh straps are 6 um wide, each widened away from its partner of the other net (VDD to the north and east, VSS to the south and west), with the M7 to M8 and M8 to M9 vias repeated over the wider crossings. At 1.6 um the drop over the spine was 2.8% on VDD and 2.9% on VSS. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over an M9 strap of its net, and sign-off takes nine points on the strap under each pad. No supply shape or row enters the keep-out. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
 
 Scan
 ----
 
-Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i threads its share of the top's ``clk`` flops (450 or 451) and then tile i's chain, from ``scan_in[i]`` to ``scan_out[i]``. The 87 ``clk_cfg`` flops form their own chain. No chain mixes clocks, so no lockup latch is needed. The scan flops have only an inverted output, so each chain inverts at every stage.
+Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i threads its share of the top's ``clk`` flops (450 or 451) and then tile i's chain, from ``scan_in[i]`` to ``scan_out[i]``. The 87 ``clk_cfg`` flops form their own chain. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
 
 Verification
 ------------

@@ -293,17 +293,3 @@ report_placed $::env(REPORTS_DIR)/5_2_eco_placed.rpt
 # changed ones
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
-if {[env_var_exists_and_non_empty ECO_PLACE_ONLY]} {
-  exit
-}
-
-# detailed routing, as the flow's
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $::env(REPORTS_DIR)/drt_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 986 "ECO: nets are left unrouted."
-}
-report_design_area
-write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -75,7 +75,8 @@ TOP_GLOBAL_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/global_route.tcl,\
 	$(TOP_CTS_KEY) $(call top_settings,global-route))
 TOP_ROUTE_KEY := $(call top_hash,,$(TOP_GLOBAL_ROUTE_KEY) $(call top_settings,detail-route))
 TOP_ECO_KEY := $(call top_hash,$(addprefix $(TOP_FLOW)/,eco.tcl clock_tree.tcl),$(TOP_ROUTE_KEY))
-TOP_GRID_KEY := $(call top_hash,$(TOP_FLOW)/eco_grid.tcl,$(TOP_ECO_KEY))
+TOP_ECO_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/eco_route.tcl,$(TOP_ECO_KEY))
+TOP_GRID_KEY := $(call top_hash,$(TOP_FLOW)/eco_grid.tcl,$(TOP_ECO_ROUTE_KEY))
 TOP_FINAL_KEY := $(call top_hash,$(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,pre_final_report.tcl final_report.tcl),\
 	$(TOP_GRID_KEY) $(call top_settings,finish))
 TOP_PICTURE_KEY := $(call top_hash,$(TOP_FLOW)/picture.py,$(TOP_FINAL_KEY))
@@ -83,7 +84,7 @@ TOP_PICTURE_KEY := $(call top_hash,$(TOP_FLOW)/picture.py,$(TOP_FINAL_KEY))
 TOP_ROUTE_CORES := 8
 TOP_ECO_CORES := 12
 TOP_CLOCK_CORNERS := slow typical fast
-TOP_LATER := $(addprefix $(TOP_STAMPS)/,cts-* global-route-* route-* eco-* grid-* final-* picture-*)
+TOP_LATER := $(addprefix $(TOP_STAMPS)/,cts-* global-route-* route-* eco-* eco-route-* grid-* final-* picture-*)
 
 # clock arrivals, slew and port registers, each corner in a session of its own
 # These only report, so their scripts stay out of the stage keys, and
@@ -95,7 +96,7 @@ top_clocks = $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_ORFS) CORNERS=$(corner)
 TOP_REPORT = $(TOP_ORFS) CORNERS=slow TIMING_ODB=3_place.odb TIMING_SDC=3_place.sdc RUN_LOG_NAME_STEM=3_place_timing \
 	RUN_SCRIPT=$(TOP_FLOW)/report_timing.tcl run > $(TOP_REPORTS)/3_place_timing.rpt
 
-.PHONY: top-views synth-top floorplan-top place-top cts-top global-route-top route-top eco-top grid-top final-top picture-top \
+.PHONY: top-views synth-top floorplan-top place-top cts-top global-route-top route-top eco-top eco-route-top grid-top final-top picture-top \
 	report-top clocks-top check-floorplan-top check-floorplan-case
 
 top-views:
@@ -117,7 +118,8 @@ cts-top: place-top $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 global-route-top: cts-top $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_ROUTE_KEY)
 route-top: global-route-top $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 eco-top: route-top $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
-grid-top: eco-top $(TOP_STAMPS)/grid-$(TOP_GRID_KEY)
+eco-route-top: eco-top $(TOP_STAMPS)/eco-route-$(TOP_ECO_ROUTE_KEY)
+grid-top: eco-route-top $(TOP_STAMPS)/grid-$(TOP_GRID_KEY)
 final-top: grid-top $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 picture-top: final-top $(TOP_STAMPS)/picture-$(TOP_PICTURE_KEY)
 
@@ -167,16 +169,23 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_base.odb
 	touch $@
 
-# scan enable tree, setup and clock-slew fixes on the routed top (eco.tcl)
+# scan enable tree, setup and clock-slew fixes on the routed top (eco.tcl),
+# then the detailed routing of what it changed (eco_route.tcl)
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
+	touch $@
+
+$(TOP_STAMPS)/eco-route-$(TOP_ECO_ROUTE_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+	rm -f $(TOP_STAMPS)/eco-route-* $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
+	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_route run
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco.odb
 	touch $@
 
 # wider M8 and M9 straps with their vias (eco_grid.tcl); no signal wire moves
-$(TOP_STAMPS)/grid-$(TOP_GRID_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+$(TOP_STAMPS)/grid-$(TOP_GRID_KEY): | $(TOP_STAMPS)/eco-route-$(TOP_ECO_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/grid-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_grid.tcl RUN_LOG_NAME_STEM=5_2_grid run
 	touch $@
