@@ -12,8 +12,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Two pins did so, in the second pass of two runs alike; their nets are
 # routed anew from the start.
 foreach {inst_name pin_name} {
-  {u_regfile/g_profile[5].g_ring[7].weight_word[2]$_DFF_P_} D
-  {u_ring_track/g_radius[0].radius[0]$_SDFF_PP0_} SI
+  {u_regfile/g_profile\[5\].g_ring\[7\].weight_word\[2\]$_DFF_P_} D
+  {u_ring_track/g_radius\[0\].radius\[0\]$_SDFF_PP0_} SI
 } {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
