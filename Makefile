@@ -223,3 +223,5 @@ pictures:
 	$(PYTHON) $(ROOT)/flow/samos_bps/placed_picture.py $(ROOT)/build/flow/samos_bps/results/asap7/samos_bps/base/3_place.def \
 	  $(ROOT)/build/flow/samos_bps/tile_views/bps_tile.lef $(ROOT)/runs/samos_bps_placed.png
 	cp $(ROOT)/build/flow/bps_tile/tile.png $(ROOT)/runs/bps_tile_routed.png
+	klayout -zz -rd gds=$(ROOT)/build/flow/samos_bps/results/asap7/samos_bps/base/6_final.gds \
+	  -rd picture=$(ROOT)/runs/samos_bps_routed.png -r $(ROOT)/flow/samos_bps/picture.py

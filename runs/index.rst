@@ -89,4 +89,28 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - -
      - about 45,100 placed
      - -
-     - not recorded yet
+     - top-first-route.rst (causes)
+   * - ``top-route-1``
+     - top
+     - 4010bce
+     - GDS, sign-off without function, proofs and decks
+     - -50.9
+     - -1,107.6
+     - -0.7
+     - 0
+     - 0 (router)
+     - 53,118 placed
+     - 7,107 of top cells
+     - top-first-route.rst
+   * - ``top-eco-1``
+     - top
+     - 4b6b33f
+     - ECO, GDS, flow report only
+     - -7.2
+     - -35.4
+     - -14.3 (flow report)
+     - 0
+     - 0 (router)
+     - about 53,900 placed
+     - 7,210 of top cells
+     - top-eco.rst
