@@ -42,4 +42,18 @@ The first two routing attempts stopped in the second pass with DRT-1231 on two p
 
 What is left: the radius tracker loop (the update from ``ring`` to the radii) is the worst setup path; the decision half had 40 ps to spare on the estimate, but the scaling stage that takes the ring's point count has too little to lend, so the loop cannot be closed by clock skew alone and needs a change of the RTL. The delayed constant registers cost hold at their inputs from the active profile. The clock-pin slew at one register-file word is set by its leaf wire, and the larger driver did not change it. A hold round on the extracted layout is the next step.
 
-Not run on this database: a whole sign-off run, and the project's own checks at the final stage. A partial run (structure, crossings, routing, electrical, slack, clocks, power, ir) was started at the end of the session and its result was not read.
+A partial sign-off run (out folder ``samos_bps_eco``) read the database:
+
+.. code-block:: text
+
+   ERROR structure    yosys exited with 1: final.v:74496: ERROR: Cannot add cell `\scan_en_tree_1_1' because a signal with the same name was already created
+   ERROR crossings, power, ir   the same
+   FAIL  electrical   slew/func/SS: 4 pins over; worst u_broadcast/_236_/A 0.3614 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.007196 ns, u_cordic_vector/magnitude[1] to u_ring_track/weight[6]; 9 endpoints
+                      hold/func/FF: -0.014315 ns, u_regfile/g_profile[3].g_ring[0].weight_word[5] to u_ring_track/offset[11]/SI; 12 endpoints
+   OPEN  clocks       slew/func/TT: 76.954 ps (at most 60); 12 of 7300 pins over
+   PASS  routing
+
+The ECO named each scan-enable buffer and its output net alike, which the written netlist cannot carry; ``eco.tcl`` now gives the net a name of its own, but that version has not been run. The slew misses in ``u_broadcast`` are new and were not examined. The hold misses end on scan inputs of the delayed constant registers.
+
+Not run on this database: a whole sign-off run, and the project's own checks at the final stage.

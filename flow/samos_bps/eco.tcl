@@ -98,10 +98,12 @@ proc cluster {pins limit size} {
 }
 
 # a buffer at x, y (dbu) in front of the given pins of one signal net
+# The net takes a name of its own: a net and a cell of one name make the
+# written netlist unreadable to Yosys.
 proc buffer_signal {name master x y pins} {
   set block [ord::get_db_block]
   set source [[lindex $pins 0] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setSourceType TIMING
   $buffer setLocation $x $y

@@ -6,7 +6,7 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 The picture shows run `top-eco-1`, drawn by `make pictures` from the top's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (27 checks). The top is routed to GDS with a scripted ECO (`top-eco-1`, commit 4b6b33f), but has had no whole sign-off run yet, and its own flow report still misses setup by 7.2 ps and hold by 14.7 ps. The open items are in `signoff/pending` and below.
+**Status: not signed off.** The tile gives SIGNOFF PASS (27 checks). The top is routed to GDS with a scripted ECO (`top-eco-1`, commit 4b6b33f), but has had no whole sign-off run yet, and a partial sign-off run on it reads setup -7.2 ps at SS and hold -14.3 ps at FF. The open items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -58,6 +58,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 ## Open items
 
+- The ECO of `top-eco-1` named each scan-enable buffer and its net alike, so its final netlist cannot be read by Yosys, and sign-off's structure, crossings, power and IR checks could not run on it. `eco.tcl` is fixed, but the fix has not been run.
 - The top has had no whole sign-off run on its routed database. A run of all but the function, proof and deck checks on the database before the ECO is recorded in `runs/top-first-route.rst`.
 - Setup at SS misses by 7.2 ps on the radius tracker loop, which clock skew alone cannot close; it needs a change of the RTL. Hold misses by 14.7 ps after the ECO clocked the ring constants later, and no hold round has been run on the extracted layout.
 - One register-file word sees 77 ps of clock-pin slew at TT against 60 ps.
