@@ -116,7 +116,7 @@ Ports
      - 16 each
      - ``clk``
      - north
-     - scan chains, chain i ends in tile i
+     - scan chains, chain i starts with tile i
    * - ``scan_cfg_in``, ``scan_cfg_out``
      - in, out
      - 1 each
@@ -286,4 +286,4 @@ While the ``clk_cfg`` side of the port is in reset, ``cfg_ack`` stays low, and w
 Scan
 ----
 
-In shift mode (``scan_en`` = 1, ``test_mode`` = 1) the flops of ``clk`` form sixteen chains from ``scan_in[i]`` to ``scan_out[i]``, each through its share of the top's flops and then tile i, and the flops of ``clk_cfg`` one chain from ``scan_cfg_in`` to ``scan_cfg_out``. Every clock gate is open while ``test_mode`` or ``scan_en`` is high. The asynchronous flops of the reset synchronizers are in no chain. In mission mode ``scan_en`` and ``test_mode`` must be 0 and the scan outputs carry no function.
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) the flops of ``clk`` form sixteen chains from ``scan_in[i]`` to ``scan_out[i]``, each through tile i and then its share of the top's flops, and the flops of ``clk_cfg`` one chain from ``scan_cfg_in`` to ``scan_cfg_out``. Every clock gate is open while ``test_mode`` or ``scan_en`` is high. The asynchronous flops of the reset synchronizers are in no chain. In mission mode ``scan_en`` and ``test_mode`` must be 0 and the scan outputs carry no function.

@@ -268,6 +268,8 @@ Setup uncertainty is 27 ps and hold uncertainty 10 ps on every clock in every mo
      - ``scan_en`` = 1, ``test_mode`` = 1
      - full-scan shift at 100 MHz on both clocks
 
+In ``func`` the scan inputs keep the symbol input's budget, so the paths from them to the scan flops stay timed, and the scan outputs carry no data and are false paths. The setup check of the paths into the tiles' ``scan_in`` is false in ``func`` (``constraints/samos_bps_func_scan.sdc``, read after the mode's SDC by sign-off and by the stages of the routed top from the closure round on): the tile's RTL never reads ``scan_in``, and the tile's sign-off equivalence and RTL checks prove each of its registers to take the RTL's next state with ``scan_en`` and ``test_mode`` held at 0, so no value there reaches a register in mission mode. With each tile at the head of its chain, the check could not be met either, because the tile takes its clock about 400 ps ahead of the top's registers. Their hold check stays.
+
 Each reset input asserts asynchronously into a two-flop synchronizer of each domain, whose output passes two more flops of that domain before it is used. Both edges of every internal reset are therefore synchronous to its clock, and a reset that falls during a register access cannot make a flop of the other domain metastable. Behind these every flop is reset synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset. Only the first two flops of each synchronizer are asynchronous, and they are left out of the scan chains. Every clock-gate enable is ORed with its domain's synchronous reset, so a reset reaches flops behind closed gates. The tiles receive a registered synchronous reset from the top.
 
 Power management
@@ -346,17 +348,17 @@ Clock skew is used on purpose in two places, both inside the top. The learned ra
 Power grid
 ----------
 
-The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the whole die, which reaches each tile's M5 pins through a macro grid. The mesh straps are 6 um wide, each widened away from its partner of the other net (VDD to the north and east, VSS to the south and west), with the M7 to M8 and M8 to M9 vias repeated over the wider crossings. At 1.6 um the drop over the spine was 2.8% on VDD and 2.9% on VSS. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over an M9 strap of its net, and sign-off takes nine points on the strap under each pad. No supply shape or row enters the keep-out. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
+The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the whole die, which reaches each tile's M5 pins through a macro grid. Each mesh strap is three straps of 2 um, 1 um apart: the strap itself widened by 0.4 um and two copies beside it, away from its partner of the other net (VDD to the north and east, VSS to the south and west), with the M7 to M8 and M8 to M9 vias repeated over the new crossings. That is as much metal as one 6 um strap, which the deck forbids (its maximum width on M8 and M9 is 2 um, and its spacing between such wires 1 um). At 1.6 um the drop over the spine was 2.8% on VDD and 2.9% on VSS. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net, and sign-off takes nine points under each pad, three along the middle of each strap. No supply shape or row enters the keep-out. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
 
 Scan
 ----
 
-Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i threads its share of the top's ``clk`` flops (450 or 451) and then tile i's chain, from ``scan_in[i]`` to ``scan_out[i]``. The 87 ``clk_cfg`` flops form their own chain. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
+Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (450 or 451) to ``scan_out[i]``, as the RTL wires the tile's scan pins. The stitching after placement puts the share first; the closure round turns each chain round on the routed top (``flow/samos_bps/scan_order.tcl``: three reconnections per chain, the flops' order kept, a repeater every 100 um on the nets that then reach far), so that the tiles' scan inputs match the RTL. The 87 ``clk_cfg`` flops form their own chain. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
 
 Closure after routing
 ---------------------
 
-The top's routed database goes through scripted rounds before fill, each a make stage that restarts from the database of the stage before. The ECO (``flow/samos_bps/eco.tcl``) builds the ``scan_en`` tree, gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint, clocks the ring constants later, repairs setup with a 20 ps margin on the placement estimate and upsizes the drivers of slow register clock pins; ``eco_route.tcl`` routes what it changed, and ``eco_grid.tcl`` widens the M8 and M9 straps. The closure round (``closure.tcl``) then extracts the routed layout and, on those parasitics, splits the clock leaf nets that have pins over 60 ps at SS, clocks the weight and anchor registers one buffer later where the paths they launch can lend the time, repairs setup by threshold swaps and sizing and hold by buffers, each with a 5 ps margin, and upsizes the drivers of pins within 5 ps of the slew limit; ``closure_route.tcl`` routes what it changed. Nets that a round adds or changes are timed by their pins' load until the next extraction, which is why each step keeps a margin.
+The top's routed database goes through scripted rounds before fill, each a make stage that restarts from the database of the stage before. The ECO (``flow/samos_bps/eco.tcl``) builds the ``scan_en`` tree, gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint, clocks the ring constants later, repairs setup with a 20 ps margin on the placement estimate and upsizes the drivers of slow register clock pins; ``eco_route.tcl`` routes what it changed, and ``eco_grid.tcl`` widens the M8 and M9 straps. The closure round (``closure.tcl``) then extracts the routed layout and, on those parasitics, puts each tile at the head of its scan chain, splits the register clock leaf nets that have pins over 60 ps at SS with a copy of the driver beside it, reroutes the tiles' clock nets on M6 and M7 instead of splitting them, clocks the weight and anchor registers and the minimum tree's column registers one buffer later where the paths they launch can lend the time, buffers the far half of each net with a pin within 20 ps of the slew limit, and repairs setup by threshold swaps and sizing (5 ps margin) and hold by buffers (8 ps margin); ``closure_route.tcl`` routes what it changed, with the flow's routing layers (clocks on M6 and M7). Nets that a round adds or changes are timed by their pins' load until the next extraction, which is why each step keeps a margin.
 
 Verification
 ------------

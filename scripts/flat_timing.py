@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -80,15 +81,20 @@ def main():
             "TILE_NETLIST": args.tile_netlist,
             "TOP_SPEF": args.top_spef.format(corner=corner),
             "TILE_SPEF": args.tile_spef.format(corner=corner),
-            "SDC": os.path.join(args.constraints, f"{args.top}_{mode}.sdc"),
         }
         for path in files.values():
             if not os.path.isfile(path):
                 raise Failure(f"missing file {path}")
+        # the mode's SDC, then the files that add to it, as sign-off reads them
+        first = os.path.join(args.constraints, f"{args.top}_{mode}.sdc")
+        if not os.path.isfile(first):
+            raise Failure(f"missing file {first}")
+        sdcs = [first] + sorted(glob.glob(os.path.join(args.constraints, f"{args.top}_{mode}_*.sdc")))
         liberty = corner_liberty(args.flow_home, corner, os.path.join(args.work, "liberty"))
         environment = dict(os.environ, LIBERTY=" ".join(liberty),
                            TOP=args.top, TILE=args.tile, SIDES=" ".join(sides),
                            PROPAGATED="0" if args.ideal_clocks else "1",
+                           SDC=" ".join(os.path.abspath(path) for path in sdcs),
                            **{key: os.path.abspath(path) for key, path in files.items()})
         jobs.append((mode, corner, sides, environment))
 

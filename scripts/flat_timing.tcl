@@ -18,7 +18,9 @@ puts "FLAT tiles [llength $tiles]"
 if { $::env(PROPAGATED) } {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 if { $::env(PROPAGATED) } {
   set_propagated_clock [all_clocks]
 }

@@ -9,239 +9,239 @@ gds = "build/flow/samos_bps/results/asap7/samos_bps/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/samos_bps_func.sdc"]
+sdc = ["constraints/samos_bps_func.sdc", "constraints/samos_bps_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/samos_bps_shift.sdc"]
 
 # Power from the full-load workload. The supply is fed at the M9 bumps, nine
-# points on the widened strap under each 16 um pad; the points are printed by
-# flow/samos_bps/bumps.py.
+# points under each 16 um pad, three along each of its three M9 straps; the
+# points are printed by flow/samos_bps/bumps.py.
 [power]
 workload = "test=workload"
 # VDD: 55 bumps, 495 points
 sources.VDD = [
-  ["M9", 10.76, 14.385], ["M9", 10.76, 20.385], ["M9", 10.76, 26.385], ["M9", 12.96, 14.385],
-  ["M9", 12.96, 20.385], ["M9", 12.96, 26.385], ["M9", 15.16, 14.385], ["M9", 15.16, 20.385],
-  ["M9", 15.16, 26.385], ["M9", 10.76, 57.585], ["M9", 10.76, 63.585], ["M9", 10.76, 69.585],
-  ["M9", 12.96, 57.585], ["M9", 12.96, 63.585], ["M9", 12.96, 69.585], ["M9", 15.16, 57.585],
-  ["M9", 15.16, 63.585], ["M9", 15.16, 69.585], ["M9", 10.76, 100.785], ["M9", 10.76, 106.785],
-  ["M9", 10.76, 112.785], ["M9", 12.96, 100.785], ["M9", 12.96, 106.785], ["M9", 12.96, 112.785],
-  ["M9", 15.16, 100.785], ["M9", 15.16, 106.785], ["M9", 15.16, 112.785], ["M9", 10.76, 143.985],
-  ["M9", 10.76, 149.985], ["M9", 10.76, 155.985], ["M9", 12.96, 143.985], ["M9", 12.96, 149.985],
-  ["M9", 12.96, 155.985], ["M9", 15.16, 143.985], ["M9", 15.16, 149.985], ["M9", 15.16, 155.985],
-  ["M9", 10.76, 187.185], ["M9", 10.76, 193.185], ["M9", 10.76, 199.185], ["M9", 12.96, 187.185],
-  ["M9", 12.96, 193.185], ["M9", 12.96, 199.185], ["M9", 15.16, 187.185], ["M9", 15.16, 193.185],
-  ["M9", 15.16, 199.185], ["M9", 10.76, 230.385], ["M9", 10.76, 236.385], ["M9", 10.76, 242.385],
-  ["M9", 12.96, 230.385], ["M9", 12.96, 236.385], ["M9", 12.96, 242.385], ["M9", 15.16, 230.385],
-  ["M9", 15.16, 236.385], ["M9", 15.16, 242.385], ["M9", 10.76, 273.585], ["M9", 10.76, 279.585],
-  ["M9", 10.76, 285.585], ["M9", 12.96, 273.585], ["M9", 12.96, 279.585], ["M9", 12.96, 285.585],
-  ["M9", 15.16, 273.585], ["M9", 15.16, 279.585], ["M9", 15.16, 285.585], ["M9", 53.96, 14.385],
-  ["M9", 53.96, 20.385], ["M9", 53.96, 26.385], ["M9", 56.16, 14.385], ["M9", 56.16, 20.385],
-  ["M9", 56.16, 26.385], ["M9", 58.36, 14.385], ["M9", 58.36, 20.385], ["M9", 58.36, 26.385],
-  ["M9", 53.96, 57.585], ["M9", 53.96, 63.585], ["M9", 53.96, 69.585], ["M9", 56.16, 57.585],
-  ["M9", 56.16, 63.585], ["M9", 56.16, 69.585], ["M9", 58.36, 57.585], ["M9", 58.36, 63.585],
-  ["M9", 58.36, 69.585], ["M9", 53.96, 100.785], ["M9", 53.96, 106.785], ["M9", 53.96, 112.785],
-  ["M9", 56.16, 100.785], ["M9", 56.16, 106.785], ["M9", 56.16, 112.785], ["M9", 58.36, 100.785],
-  ["M9", 58.36, 106.785], ["M9", 58.36, 112.785], ["M9", 53.96, 143.985], ["M9", 53.96, 149.985],
-  ["M9", 53.96, 155.985], ["M9", 56.16, 143.985], ["M9", 56.16, 149.985], ["M9", 56.16, 155.985],
-  ["M9", 58.36, 143.985], ["M9", 58.36, 149.985], ["M9", 58.36, 155.985], ["M9", 53.96, 187.185],
-  ["M9", 53.96, 193.185], ["M9", 53.96, 199.185], ["M9", 56.16, 187.185], ["M9", 56.16, 193.185],
-  ["M9", 56.16, 199.185], ["M9", 58.36, 187.185], ["M9", 58.36, 193.185], ["M9", 58.36, 199.185],
-  ["M9", 53.96, 230.385], ["M9", 53.96, 236.385], ["M9", 53.96, 242.385], ["M9", 56.16, 230.385],
-  ["M9", 56.16, 236.385], ["M9", 56.16, 242.385], ["M9", 58.36, 230.385], ["M9", 58.36, 236.385],
-  ["M9", 58.36, 242.385], ["M9", 53.96, 273.585], ["M9", 53.96, 279.585], ["M9", 53.96, 285.585],
-  ["M9", 56.16, 273.585], ["M9", 56.16, 279.585], ["M9", 56.16, 285.585], ["M9", 58.36, 273.585],
-  ["M9", 58.36, 279.585], ["M9", 58.36, 285.585], ["M9", 97.16, 14.385], ["M9", 97.16, 20.385],
-  ["M9", 97.16, 26.385], ["M9", 99.36, 14.385], ["M9", 99.36, 20.385], ["M9", 99.36, 26.385],
-  ["M9", 101.56, 14.385], ["M9", 101.56, 20.385], ["M9", 101.56, 26.385], ["M9", 97.16, 57.585],
-  ["M9", 97.16, 63.585], ["M9", 97.16, 69.585], ["M9", 99.36, 57.585], ["M9", 99.36, 63.585],
-  ["M9", 99.36, 69.585], ["M9", 101.56, 57.585], ["M9", 101.56, 63.585], ["M9", 101.56, 69.585],
-  ["M9", 97.16, 100.785], ["M9", 97.16, 106.785], ["M9", 97.16, 112.785], ["M9", 99.36, 100.785],
-  ["M9", 99.36, 106.785], ["M9", 99.36, 112.785], ["M9", 101.56, 100.785], ["M9", 101.56, 106.785],
-  ["M9", 101.56, 112.785], ["M9", 97.16, 143.985], ["M9", 97.16, 149.985], ["M9", 97.16, 155.985],
-  ["M9", 99.36, 143.985], ["M9", 99.36, 149.985], ["M9", 99.36, 155.985], ["M9", 101.56, 143.985],
-  ["M9", 101.56, 149.985], ["M9", 101.56, 155.985], ["M9", 97.16, 187.185], ["M9", 97.16, 193.185],
-  ["M9", 97.16, 199.185], ["M9", 99.36, 187.185], ["M9", 99.36, 193.185], ["M9", 99.36, 199.185],
-  ["M9", 101.56, 187.185], ["M9", 101.56, 193.185], ["M9", 101.56, 199.185], ["M9", 97.16, 230.385],
-  ["M9", 97.16, 236.385], ["M9", 97.16, 242.385], ["M9", 99.36, 230.385], ["M9", 99.36, 236.385],
-  ["M9", 99.36, 242.385], ["M9", 101.56, 230.385], ["M9", 101.56, 236.385], ["M9", 101.56, 242.385],
-  ["M9", 97.16, 273.585], ["M9", 97.16, 279.585], ["M9", 97.16, 285.585], ["M9", 99.36, 273.585],
-  ["M9", 99.36, 279.585], ["M9", 99.36, 285.585], ["M9", 101.56, 273.585], ["M9", 101.56, 279.585],
-  ["M9", 101.56, 285.585], ["M9", 140.36, 14.385], ["M9", 140.36, 20.385], ["M9", 140.36, 26.385],
-  ["M9", 142.56, 14.385], ["M9", 142.56, 20.385], ["M9", 142.56, 26.385], ["M9", 144.76, 14.385],
-  ["M9", 144.76, 20.385], ["M9", 144.76, 26.385], ["M9", 140.36, 57.585], ["M9", 140.36, 63.585],
-  ["M9", 140.36, 69.585], ["M9", 142.56, 57.585], ["M9", 142.56, 63.585], ["M9", 142.56, 69.585],
-  ["M9", 144.76, 57.585], ["M9", 144.76, 63.585], ["M9", 144.76, 69.585], ["M9", 140.36, 100.785],
-  ["M9", 140.36, 106.785], ["M9", 140.36, 112.785], ["M9", 142.56, 100.785], ["M9", 142.56, 106.785],
-  ["M9", 142.56, 112.785], ["M9", 144.76, 100.785], ["M9", 144.76, 106.785], ["M9", 144.76, 112.785],
-  ["M9", 140.36, 143.985], ["M9", 140.36, 149.985], ["M9", 140.36, 155.985], ["M9", 142.56, 143.985],
-  ["M9", 142.56, 149.985], ["M9", 142.56, 155.985], ["M9", 144.76, 143.985], ["M9", 144.76, 149.985],
-  ["M9", 144.76, 155.985], ["M9", 140.36, 187.185], ["M9", 140.36, 193.185], ["M9", 140.36, 199.185],
-  ["M9", 142.56, 187.185], ["M9", 142.56, 193.185], ["M9", 142.56, 199.185], ["M9", 144.76, 187.185],
-  ["M9", 144.76, 193.185], ["M9", 144.76, 199.185], ["M9", 140.36, 230.385], ["M9", 140.36, 236.385],
-  ["M9", 140.36, 242.385], ["M9", 142.56, 230.385], ["M9", 142.56, 236.385], ["M9", 142.56, 242.385],
-  ["M9", 144.76, 230.385], ["M9", 144.76, 236.385], ["M9", 144.76, 242.385], ["M9", 140.36, 273.585],
-  ["M9", 140.36, 279.585], ["M9", 140.36, 285.585], ["M9", 142.56, 273.585], ["M9", 142.56, 279.585],
-  ["M9", 142.56, 285.585], ["M9", 144.76, 273.585], ["M9", 144.76, 279.585], ["M9", 144.76, 285.585],
-  ["M9", 183.56, 14.385], ["M9", 183.56, 20.385], ["M9", 183.56, 26.385], ["M9", 185.76, 14.385],
-  ["M9", 185.76, 20.385], ["M9", 185.76, 26.385], ["M9", 187.96, 14.385], ["M9", 187.96, 20.385],
-  ["M9", 187.96, 26.385], ["M9", 183.56, 57.585], ["M9", 183.56, 63.585], ["M9", 183.56, 69.585],
-  ["M9", 185.76, 57.585], ["M9", 185.76, 63.585], ["M9", 185.76, 69.585], ["M9", 187.96, 57.585],
-  ["M9", 187.96, 63.585], ["M9", 187.96, 69.585], ["M9", 183.56, 100.785], ["M9", 183.56, 106.785],
-  ["M9", 183.56, 112.785], ["M9", 185.76, 100.785], ["M9", 185.76, 106.785], ["M9", 185.76, 112.785],
-  ["M9", 187.96, 100.785], ["M9", 187.96, 106.785], ["M9", 187.96, 112.785], ["M9", 183.56, 143.985],
-  ["M9", 183.56, 149.985], ["M9", 183.56, 155.985], ["M9", 185.76, 143.985], ["M9", 185.76, 149.985],
-  ["M9", 185.76, 155.985], ["M9", 187.96, 143.985], ["M9", 187.96, 149.985], ["M9", 187.96, 155.985],
-  ["M9", 183.56, 187.185], ["M9", 183.56, 193.185], ["M9", 183.56, 199.185], ["M9", 185.76, 187.185],
-  ["M9", 185.76, 193.185], ["M9", 185.76, 199.185], ["M9", 187.96, 187.185], ["M9", 187.96, 193.185],
-  ["M9", 187.96, 199.185], ["M9", 183.56, 230.385], ["M9", 183.56, 236.385], ["M9", 183.56, 242.385],
-  ["M9", 185.76, 230.385], ["M9", 185.76, 236.385], ["M9", 185.76, 242.385], ["M9", 187.96, 230.385],
-  ["M9", 187.96, 236.385], ["M9", 187.96, 242.385], ["M9", 183.56, 273.585], ["M9", 183.56, 279.585],
-  ["M9", 183.56, 285.585], ["M9", 185.76, 273.585], ["M9", 185.76, 279.585], ["M9", 185.76, 285.585],
-  ["M9", 187.96, 273.585], ["M9", 187.96, 279.585], ["M9", 187.96, 285.585], ["M9", 226.76, 14.385],
-  ["M9", 226.76, 20.385], ["M9", 226.76, 26.385], ["M9", 228.96, 14.385], ["M9", 228.96, 20.385],
-  ["M9", 228.96, 26.385], ["M9", 231.16, 14.385], ["M9", 231.16, 20.385], ["M9", 231.16, 26.385],
-  ["M9", 226.76, 57.585], ["M9", 226.76, 63.585], ["M9", 226.76, 69.585], ["M9", 228.96, 57.585],
-  ["M9", 228.96, 63.585], ["M9", 228.96, 69.585], ["M9", 231.16, 57.585], ["M9", 231.16, 63.585],
-  ["M9", 231.16, 69.585], ["M9", 226.76, 100.785], ["M9", 226.76, 106.785], ["M9", 226.76, 112.785],
-  ["M9", 228.96, 100.785], ["M9", 228.96, 106.785], ["M9", 228.96, 112.785], ["M9", 231.16, 100.785],
-  ["M9", 231.16, 106.785], ["M9", 231.16, 112.785], ["M9", 226.76, 143.985], ["M9", 226.76, 149.985],
-  ["M9", 226.76, 155.985], ["M9", 228.96, 143.985], ["M9", 228.96, 149.985], ["M9", 228.96, 155.985],
-  ["M9", 231.16, 143.985], ["M9", 231.16, 149.985], ["M9", 231.16, 155.985], ["M9", 226.76, 187.185],
-  ["M9", 226.76, 193.185], ["M9", 226.76, 199.185], ["M9", 228.96, 187.185], ["M9", 228.96, 193.185],
-  ["M9", 228.96, 199.185], ["M9", 231.16, 187.185], ["M9", 231.16, 193.185], ["M9", 231.16, 199.185],
-  ["M9", 226.76, 230.385], ["M9", 226.76, 236.385], ["M9", 226.76, 242.385], ["M9", 228.96, 230.385],
-  ["M9", 228.96, 236.385], ["M9", 228.96, 242.385], ["M9", 231.16, 230.385], ["M9", 231.16, 236.385],
-  ["M9", 231.16, 242.385], ["M9", 226.76, 273.585], ["M9", 226.76, 279.585], ["M9", 226.76, 285.585],
-  ["M9", 228.96, 273.585], ["M9", 228.96, 279.585], ["M9", 228.96, 285.585], ["M9", 231.16, 273.585],
-  ["M9", 231.16, 279.585], ["M9", 231.16, 285.585], ["M9", 269.96, 14.385], ["M9", 269.96, 20.385],
-  ["M9", 269.96, 26.385], ["M9", 272.16, 14.385], ["M9", 272.16, 20.385], ["M9", 272.16, 26.385],
-  ["M9", 274.36, 14.385], ["M9", 274.36, 20.385], ["M9", 274.36, 26.385], ["M9", 269.96, 57.585],
-  ["M9", 269.96, 63.585], ["M9", 269.96, 69.585], ["M9", 272.16, 57.585], ["M9", 272.16, 63.585],
-  ["M9", 272.16, 69.585], ["M9", 274.36, 57.585], ["M9", 274.36, 63.585], ["M9", 274.36, 69.585],
-  ["M9", 269.96, 100.785], ["M9", 269.96, 106.785], ["M9", 269.96, 112.785], ["M9", 272.16, 100.785],
-  ["M9", 272.16, 106.785], ["M9", 272.16, 112.785], ["M9", 274.36, 100.785], ["M9", 274.36, 106.785],
-  ["M9", 274.36, 112.785], ["M9", 269.96, 143.985], ["M9", 269.96, 149.985], ["M9", 269.96, 155.985],
-  ["M9", 272.16, 143.985], ["M9", 272.16, 149.985], ["M9", 272.16, 155.985], ["M9", 274.36, 143.985],
-  ["M9", 274.36, 149.985], ["M9", 274.36, 155.985], ["M9", 269.96, 187.185], ["M9", 269.96, 193.185],
-  ["M9", 269.96, 199.185], ["M9", 272.16, 187.185], ["M9", 272.16, 193.185], ["M9", 272.16, 199.185],
-  ["M9", 274.36, 187.185], ["M9", 274.36, 193.185], ["M9", 274.36, 199.185], ["M9", 269.96, 230.385],
-  ["M9", 269.96, 236.385], ["M9", 269.96, 242.385], ["M9", 272.16, 230.385], ["M9", 272.16, 236.385],
-  ["M9", 272.16, 242.385], ["M9", 274.36, 230.385], ["M9", 274.36, 236.385], ["M9", 274.36, 242.385],
-  ["M9", 269.96, 273.585], ["M9", 269.96, 279.585], ["M9", 269.96, 285.585], ["M9", 272.16, 273.585],
-  ["M9", 272.16, 279.585], ["M9", 272.16, 285.585], ["M9", 274.36, 273.585], ["M9", 274.36, 279.585],
-  ["M9", 274.36, 285.585], ["M9", 313.16, 57.585], ["M9", 313.16, 63.585], ["M9", 313.16, 69.585],
-  ["M9", 315.36, 57.585], ["M9", 315.36, 63.585], ["M9", 315.36, 69.585], ["M9", 317.56, 57.585],
-  ["M9", 317.56, 63.585], ["M9", 317.56, 69.585], ["M9", 313.16, 100.785], ["M9", 313.16, 106.785],
-  ["M9", 313.16, 112.785], ["M9", 315.36, 100.785], ["M9", 315.36, 106.785], ["M9", 315.36, 112.785],
-  ["M9", 317.56, 100.785], ["M9", 317.56, 106.785], ["M9", 317.56, 112.785], ["M9", 313.16, 143.985],
-  ["M9", 313.16, 149.985], ["M9", 313.16, 155.985], ["M9", 315.36, 143.985], ["M9", 315.36, 149.985],
-  ["M9", 315.36, 155.985], ["M9", 317.56, 143.985], ["M9", 317.56, 149.985], ["M9", 317.56, 155.985],
-  ["M9", 313.16, 187.185], ["M9", 313.16, 193.185], ["M9", 313.16, 199.185], ["M9", 315.36, 187.185],
-  ["M9", 315.36, 193.185], ["M9", 315.36, 199.185], ["M9", 317.56, 187.185], ["M9", 317.56, 193.185],
-  ["M9", 317.56, 199.185], ["M9", 313.16, 230.385], ["M9", 313.16, 236.385], ["M9", 313.16, 242.385],
-  ["M9", 315.36, 230.385], ["M9", 315.36, 236.385], ["M9", 315.36, 242.385], ["M9", 317.56, 230.385],
-  ["M9", 317.56, 236.385], ["M9", 317.56, 242.385], ["M9", 313.16, 273.585], ["M9", 313.16, 279.585],
-  ["M9", 313.16, 285.585], ["M9", 315.36, 273.585], ["M9", 315.36, 279.585], ["M9", 315.36, 285.585],
-  ["M9", 317.56, 273.585], ["M9", 317.56, 279.585], ["M9", 317.56, 285.585],
+  ["M9", 11.76, 14.385], ["M9", 11.76, 20.385], ["M9", 11.76, 26.385], ["M9", 14.76, 14.385],
+  ["M9", 14.76, 20.385], ["M9", 14.76, 26.385], ["M9", 17.76, 14.385], ["M9", 17.76, 20.385],
+  ["M9", 17.76, 26.385], ["M9", 11.76, 57.585], ["M9", 11.76, 63.585], ["M9", 11.76, 69.585],
+  ["M9", 14.76, 57.585], ["M9", 14.76, 63.585], ["M9", 14.76, 69.585], ["M9", 17.76, 57.585],
+  ["M9", 17.76, 63.585], ["M9", 17.76, 69.585], ["M9", 11.76, 100.785], ["M9", 11.76, 106.785],
+  ["M9", 11.76, 112.785], ["M9", 14.76, 100.785], ["M9", 14.76, 106.785], ["M9", 14.76, 112.785],
+  ["M9", 17.76, 100.785], ["M9", 17.76, 106.785], ["M9", 17.76, 112.785], ["M9", 11.76, 143.985],
+  ["M9", 11.76, 149.985], ["M9", 11.76, 155.985], ["M9", 14.76, 143.985], ["M9", 14.76, 149.985],
+  ["M9", 14.76, 155.985], ["M9", 17.76, 143.985], ["M9", 17.76, 149.985], ["M9", 17.76, 155.985],
+  ["M9", 11.76, 187.185], ["M9", 11.76, 193.185], ["M9", 11.76, 199.185], ["M9", 14.76, 187.185],
+  ["M9", 14.76, 193.185], ["M9", 14.76, 199.185], ["M9", 17.76, 187.185], ["M9", 17.76, 193.185],
+  ["M9", 17.76, 199.185], ["M9", 11.76, 230.385], ["M9", 11.76, 236.385], ["M9", 11.76, 242.385],
+  ["M9", 14.76, 230.385], ["M9", 14.76, 236.385], ["M9", 14.76, 242.385], ["M9", 17.76, 230.385],
+  ["M9", 17.76, 236.385], ["M9", 17.76, 242.385], ["M9", 11.76, 273.585], ["M9", 11.76, 279.585],
+  ["M9", 11.76, 285.585], ["M9", 14.76, 273.585], ["M9", 14.76, 279.585], ["M9", 14.76, 285.585],
+  ["M9", 17.76, 273.585], ["M9", 17.76, 279.585], ["M9", 17.76, 285.585], ["M9", 54.96, 14.385],
+  ["M9", 54.96, 20.385], ["M9", 54.96, 26.385], ["M9", 57.96, 14.385], ["M9", 57.96, 20.385],
+  ["M9", 57.96, 26.385], ["M9", 60.96, 14.385], ["M9", 60.96, 20.385], ["M9", 60.96, 26.385],
+  ["M9", 54.96, 57.585], ["M9", 54.96, 63.585], ["M9", 54.96, 69.585], ["M9", 57.96, 57.585],
+  ["M9", 57.96, 63.585], ["M9", 57.96, 69.585], ["M9", 60.96, 57.585], ["M9", 60.96, 63.585],
+  ["M9", 60.96, 69.585], ["M9", 54.96, 100.785], ["M9", 54.96, 106.785], ["M9", 54.96, 112.785],
+  ["M9", 57.96, 100.785], ["M9", 57.96, 106.785], ["M9", 57.96, 112.785], ["M9", 60.96, 100.785],
+  ["M9", 60.96, 106.785], ["M9", 60.96, 112.785], ["M9", 54.96, 143.985], ["M9", 54.96, 149.985],
+  ["M9", 54.96, 155.985], ["M9", 57.96, 143.985], ["M9", 57.96, 149.985], ["M9", 57.96, 155.985],
+  ["M9", 60.96, 143.985], ["M9", 60.96, 149.985], ["M9", 60.96, 155.985], ["M9", 54.96, 187.185],
+  ["M9", 54.96, 193.185], ["M9", 54.96, 199.185], ["M9", 57.96, 187.185], ["M9", 57.96, 193.185],
+  ["M9", 57.96, 199.185], ["M9", 60.96, 187.185], ["M9", 60.96, 193.185], ["M9", 60.96, 199.185],
+  ["M9", 54.96, 230.385], ["M9", 54.96, 236.385], ["M9", 54.96, 242.385], ["M9", 57.96, 230.385],
+  ["M9", 57.96, 236.385], ["M9", 57.96, 242.385], ["M9", 60.96, 230.385], ["M9", 60.96, 236.385],
+  ["M9", 60.96, 242.385], ["M9", 54.96, 273.585], ["M9", 54.96, 279.585], ["M9", 54.96, 285.585],
+  ["M9", 57.96, 273.585], ["M9", 57.96, 279.585], ["M9", 57.96, 285.585], ["M9", 60.96, 273.585],
+  ["M9", 60.96, 279.585], ["M9", 60.96, 285.585], ["M9", 98.16, 14.385], ["M9", 98.16, 20.385],
+  ["M9", 98.16, 26.385], ["M9", 101.16, 14.385], ["M9", 101.16, 20.385], ["M9", 101.16, 26.385],
+  ["M9", 104.16, 14.385], ["M9", 104.16, 20.385], ["M9", 104.16, 26.385], ["M9", 98.16, 57.585],
+  ["M9", 98.16, 63.585], ["M9", 98.16, 69.585], ["M9", 101.16, 57.585], ["M9", 101.16, 63.585],
+  ["M9", 101.16, 69.585], ["M9", 104.16, 57.585], ["M9", 104.16, 63.585], ["M9", 104.16, 69.585],
+  ["M9", 98.16, 100.785], ["M9", 98.16, 106.785], ["M9", 98.16, 112.785], ["M9", 101.16, 100.785],
+  ["M9", 101.16, 106.785], ["M9", 101.16, 112.785], ["M9", 104.16, 100.785], ["M9", 104.16, 106.785],
+  ["M9", 104.16, 112.785], ["M9", 98.16, 143.985], ["M9", 98.16, 149.985], ["M9", 98.16, 155.985],
+  ["M9", 101.16, 143.985], ["M9", 101.16, 149.985], ["M9", 101.16, 155.985], ["M9", 104.16, 143.985],
+  ["M9", 104.16, 149.985], ["M9", 104.16, 155.985], ["M9", 98.16, 187.185], ["M9", 98.16, 193.185],
+  ["M9", 98.16, 199.185], ["M9", 101.16, 187.185], ["M9", 101.16, 193.185], ["M9", 101.16, 199.185],
+  ["M9", 104.16, 187.185], ["M9", 104.16, 193.185], ["M9", 104.16, 199.185], ["M9", 98.16, 230.385],
+  ["M9", 98.16, 236.385], ["M9", 98.16, 242.385], ["M9", 101.16, 230.385], ["M9", 101.16, 236.385],
+  ["M9", 101.16, 242.385], ["M9", 104.16, 230.385], ["M9", 104.16, 236.385], ["M9", 104.16, 242.385],
+  ["M9", 98.16, 273.585], ["M9", 98.16, 279.585], ["M9", 98.16, 285.585], ["M9", 101.16, 273.585],
+  ["M9", 101.16, 279.585], ["M9", 101.16, 285.585], ["M9", 104.16, 273.585], ["M9", 104.16, 279.585],
+  ["M9", 104.16, 285.585], ["M9", 141.36, 14.385], ["M9", 141.36, 20.385], ["M9", 141.36, 26.385],
+  ["M9", 144.36, 14.385], ["M9", 144.36, 20.385], ["M9", 144.36, 26.385], ["M9", 147.36, 14.385],
+  ["M9", 147.36, 20.385], ["M9", 147.36, 26.385], ["M9", 141.36, 57.585], ["M9", 141.36, 63.585],
+  ["M9", 141.36, 69.585], ["M9", 144.36, 57.585], ["M9", 144.36, 63.585], ["M9", 144.36, 69.585],
+  ["M9", 147.36, 57.585], ["M9", 147.36, 63.585], ["M9", 147.36, 69.585], ["M9", 141.36, 100.785],
+  ["M9", 141.36, 106.785], ["M9", 141.36, 112.785], ["M9", 144.36, 100.785], ["M9", 144.36, 106.785],
+  ["M9", 144.36, 112.785], ["M9", 147.36, 100.785], ["M9", 147.36, 106.785], ["M9", 147.36, 112.785],
+  ["M9", 141.36, 143.985], ["M9", 141.36, 149.985], ["M9", 141.36, 155.985], ["M9", 144.36, 143.985],
+  ["M9", 144.36, 149.985], ["M9", 144.36, 155.985], ["M9", 147.36, 143.985], ["M9", 147.36, 149.985],
+  ["M9", 147.36, 155.985], ["M9", 141.36, 187.185], ["M9", 141.36, 193.185], ["M9", 141.36, 199.185],
+  ["M9", 144.36, 187.185], ["M9", 144.36, 193.185], ["M9", 144.36, 199.185], ["M9", 147.36, 187.185],
+  ["M9", 147.36, 193.185], ["M9", 147.36, 199.185], ["M9", 141.36, 230.385], ["M9", 141.36, 236.385],
+  ["M9", 141.36, 242.385], ["M9", 144.36, 230.385], ["M9", 144.36, 236.385], ["M9", 144.36, 242.385],
+  ["M9", 147.36, 230.385], ["M9", 147.36, 236.385], ["M9", 147.36, 242.385], ["M9", 141.36, 273.585],
+  ["M9", 141.36, 279.585], ["M9", 141.36, 285.585], ["M9", 144.36, 273.585], ["M9", 144.36, 279.585],
+  ["M9", 144.36, 285.585], ["M9", 147.36, 273.585], ["M9", 147.36, 279.585], ["M9", 147.36, 285.585],
+  ["M9", 184.56, 14.385], ["M9", 184.56, 20.385], ["M9", 184.56, 26.385], ["M9", 187.56, 14.385],
+  ["M9", 187.56, 20.385], ["M9", 187.56, 26.385], ["M9", 190.56, 14.385], ["M9", 190.56, 20.385],
+  ["M9", 190.56, 26.385], ["M9", 184.56, 57.585], ["M9", 184.56, 63.585], ["M9", 184.56, 69.585],
+  ["M9", 187.56, 57.585], ["M9", 187.56, 63.585], ["M9", 187.56, 69.585], ["M9", 190.56, 57.585],
+  ["M9", 190.56, 63.585], ["M9", 190.56, 69.585], ["M9", 184.56, 100.785], ["M9", 184.56, 106.785],
+  ["M9", 184.56, 112.785], ["M9", 187.56, 100.785], ["M9", 187.56, 106.785], ["M9", 187.56, 112.785],
+  ["M9", 190.56, 100.785], ["M9", 190.56, 106.785], ["M9", 190.56, 112.785], ["M9", 184.56, 143.985],
+  ["M9", 184.56, 149.985], ["M9", 184.56, 155.985], ["M9", 187.56, 143.985], ["M9", 187.56, 149.985],
+  ["M9", 187.56, 155.985], ["M9", 190.56, 143.985], ["M9", 190.56, 149.985], ["M9", 190.56, 155.985],
+  ["M9", 184.56, 187.185], ["M9", 184.56, 193.185], ["M9", 184.56, 199.185], ["M9", 187.56, 187.185],
+  ["M9", 187.56, 193.185], ["M9", 187.56, 199.185], ["M9", 190.56, 187.185], ["M9", 190.56, 193.185],
+  ["M9", 190.56, 199.185], ["M9", 184.56, 230.385], ["M9", 184.56, 236.385], ["M9", 184.56, 242.385],
+  ["M9", 187.56, 230.385], ["M9", 187.56, 236.385], ["M9", 187.56, 242.385], ["M9", 190.56, 230.385],
+  ["M9", 190.56, 236.385], ["M9", 190.56, 242.385], ["M9", 184.56, 273.585], ["M9", 184.56, 279.585],
+  ["M9", 184.56, 285.585], ["M9", 187.56, 273.585], ["M9", 187.56, 279.585], ["M9", 187.56, 285.585],
+  ["M9", 190.56, 273.585], ["M9", 190.56, 279.585], ["M9", 190.56, 285.585], ["M9", 227.76, 14.385],
+  ["M9", 227.76, 20.385], ["M9", 227.76, 26.385], ["M9", 230.76, 14.385], ["M9", 230.76, 20.385],
+  ["M9", 230.76, 26.385], ["M9", 233.76, 14.385], ["M9", 233.76, 20.385], ["M9", 233.76, 26.385],
+  ["M9", 227.76, 57.585], ["M9", 227.76, 63.585], ["M9", 227.76, 69.585], ["M9", 230.76, 57.585],
+  ["M9", 230.76, 63.585], ["M9", 230.76, 69.585], ["M9", 233.76, 57.585], ["M9", 233.76, 63.585],
+  ["M9", 233.76, 69.585], ["M9", 227.76, 100.785], ["M9", 227.76, 106.785], ["M9", 227.76, 112.785],
+  ["M9", 230.76, 100.785], ["M9", 230.76, 106.785], ["M9", 230.76, 112.785], ["M9", 233.76, 100.785],
+  ["M9", 233.76, 106.785], ["M9", 233.76, 112.785], ["M9", 227.76, 143.985], ["M9", 227.76, 149.985],
+  ["M9", 227.76, 155.985], ["M9", 230.76, 143.985], ["M9", 230.76, 149.985], ["M9", 230.76, 155.985],
+  ["M9", 233.76, 143.985], ["M9", 233.76, 149.985], ["M9", 233.76, 155.985], ["M9", 227.76, 187.185],
+  ["M9", 227.76, 193.185], ["M9", 227.76, 199.185], ["M9", 230.76, 187.185], ["M9", 230.76, 193.185],
+  ["M9", 230.76, 199.185], ["M9", 233.76, 187.185], ["M9", 233.76, 193.185], ["M9", 233.76, 199.185],
+  ["M9", 227.76, 230.385], ["M9", 227.76, 236.385], ["M9", 227.76, 242.385], ["M9", 230.76, 230.385],
+  ["M9", 230.76, 236.385], ["M9", 230.76, 242.385], ["M9", 233.76, 230.385], ["M9", 233.76, 236.385],
+  ["M9", 233.76, 242.385], ["M9", 227.76, 273.585], ["M9", 227.76, 279.585], ["M9", 227.76, 285.585],
+  ["M9", 230.76, 273.585], ["M9", 230.76, 279.585], ["M9", 230.76, 285.585], ["M9", 233.76, 273.585],
+  ["M9", 233.76, 279.585], ["M9", 233.76, 285.585], ["M9", 270.96, 14.385], ["M9", 270.96, 20.385],
+  ["M9", 270.96, 26.385], ["M9", 273.96, 14.385], ["M9", 273.96, 20.385], ["M9", 273.96, 26.385],
+  ["M9", 276.96, 14.385], ["M9", 276.96, 20.385], ["M9", 276.96, 26.385], ["M9", 270.96, 57.585],
+  ["M9", 270.96, 63.585], ["M9", 270.96, 69.585], ["M9", 273.96, 57.585], ["M9", 273.96, 63.585],
+  ["M9", 273.96, 69.585], ["M9", 276.96, 57.585], ["M9", 276.96, 63.585], ["M9", 276.96, 69.585],
+  ["M9", 270.96, 100.785], ["M9", 270.96, 106.785], ["M9", 270.96, 112.785], ["M9", 273.96, 100.785],
+  ["M9", 273.96, 106.785], ["M9", 273.96, 112.785], ["M9", 276.96, 100.785], ["M9", 276.96, 106.785],
+  ["M9", 276.96, 112.785], ["M9", 270.96, 143.985], ["M9", 270.96, 149.985], ["M9", 270.96, 155.985],
+  ["M9", 273.96, 143.985], ["M9", 273.96, 149.985], ["M9", 273.96, 155.985], ["M9", 276.96, 143.985],
+  ["M9", 276.96, 149.985], ["M9", 276.96, 155.985], ["M9", 270.96, 187.185], ["M9", 270.96, 193.185],
+  ["M9", 270.96, 199.185], ["M9", 273.96, 187.185], ["M9", 273.96, 193.185], ["M9", 273.96, 199.185],
+  ["M9", 276.96, 187.185], ["M9", 276.96, 193.185], ["M9", 276.96, 199.185], ["M9", 270.96, 230.385],
+  ["M9", 270.96, 236.385], ["M9", 270.96, 242.385], ["M9", 273.96, 230.385], ["M9", 273.96, 236.385],
+  ["M9", 273.96, 242.385], ["M9", 276.96, 230.385], ["M9", 276.96, 236.385], ["M9", 276.96, 242.385],
+  ["M9", 270.96, 273.585], ["M9", 270.96, 279.585], ["M9", 270.96, 285.585], ["M9", 273.96, 273.585],
+  ["M9", 273.96, 279.585], ["M9", 273.96, 285.585], ["M9", 276.96, 273.585], ["M9", 276.96, 279.585],
+  ["M9", 276.96, 285.585], ["M9", 314.16, 57.585], ["M9", 314.16, 63.585], ["M9", 314.16, 69.585],
+  ["M9", 317.16, 57.585], ["M9", 317.16, 63.585], ["M9", 317.16, 69.585], ["M9", 320.16, 57.585],
+  ["M9", 320.16, 63.585], ["M9", 320.16, 69.585], ["M9", 314.16, 100.785], ["M9", 314.16, 106.785],
+  ["M9", 314.16, 112.785], ["M9", 317.16, 100.785], ["M9", 317.16, 106.785], ["M9", 317.16, 112.785],
+  ["M9", 320.16, 100.785], ["M9", 320.16, 106.785], ["M9", 320.16, 112.785], ["M9", 314.16, 143.985],
+  ["M9", 314.16, 149.985], ["M9", 314.16, 155.985], ["M9", 317.16, 143.985], ["M9", 317.16, 149.985],
+  ["M9", 317.16, 155.985], ["M9", 320.16, 143.985], ["M9", 320.16, 149.985], ["M9", 320.16, 155.985],
+  ["M9", 314.16, 187.185], ["M9", 314.16, 193.185], ["M9", 314.16, 199.185], ["M9", 317.16, 187.185],
+  ["M9", 317.16, 193.185], ["M9", 317.16, 199.185], ["M9", 320.16, 187.185], ["M9", 320.16, 193.185],
+  ["M9", 320.16, 199.185], ["M9", 314.16, 230.385], ["M9", 314.16, 236.385], ["M9", 314.16, 242.385],
+  ["M9", 317.16, 230.385], ["M9", 317.16, 236.385], ["M9", 317.16, 242.385], ["M9", 320.16, 230.385],
+  ["M9", 320.16, 236.385], ["M9", 320.16, 242.385], ["M9", 314.16, 273.585], ["M9", 314.16, 279.585],
+  ["M9", 314.16, 285.585], ["M9", 317.16, 273.585], ["M9", 317.16, 279.585], ["M9", 317.16, 285.585],
+  ["M9", 320.16, 273.585], ["M9", 320.16, 279.585], ["M9", 320.16, 285.585],
 ]
 # VSS: 41 bumps, 369 points
 sources.VSS = [
-  ["M9", 29.16, 35.985], ["M9", 29.16, 41.985], ["M9", 29.16, 47.985], ["M9", 26.96, 35.985],
-  ["M9", 26.96, 41.985], ["M9", 26.96, 47.985], ["M9", 24.76, 35.985], ["M9", 24.76, 41.985],
-  ["M9", 24.76, 47.985], ["M9", 29.16, 79.185], ["M9", 29.16, 85.185], ["M9", 29.16, 91.185],
-  ["M9", 26.96, 79.185], ["M9", 26.96, 85.185], ["M9", 26.96, 91.185], ["M9", 24.76, 79.185],
-  ["M9", 24.76, 85.185], ["M9", 24.76, 91.185], ["M9", 29.16, 122.385], ["M9", 29.16, 128.385],
-  ["M9", 29.16, 134.385], ["M9", 26.96, 122.385], ["M9", 26.96, 128.385], ["M9", 26.96, 134.385],
-  ["M9", 24.76, 122.385], ["M9", 24.76, 128.385], ["M9", 24.76, 134.385], ["M9", 29.16, 165.585],
-  ["M9", 29.16, 171.585], ["M9", 29.16, 177.585], ["M9", 26.96, 165.585], ["M9", 26.96, 171.585],
-  ["M9", 26.96, 177.585], ["M9", 24.76, 165.585], ["M9", 24.76, 171.585], ["M9", 24.76, 177.585],
-  ["M9", 29.16, 208.785], ["M9", 29.16, 214.785], ["M9", 29.16, 220.785], ["M9", 26.96, 208.785],
-  ["M9", 26.96, 214.785], ["M9", 26.96, 220.785], ["M9", 24.76, 208.785], ["M9", 24.76, 214.785],
-  ["M9", 24.76, 220.785], ["M9", 29.16, 251.985], ["M9", 29.16, 257.985], ["M9", 29.16, 263.985],
-  ["M9", 26.96, 251.985], ["M9", 26.96, 257.985], ["M9", 26.96, 263.985], ["M9", 24.76, 251.985],
-  ["M9", 24.76, 257.985], ["M9", 24.76, 263.985], ["M9", 72.36, 35.985], ["M9", 72.36, 41.985],
-  ["M9", 72.36, 47.985], ["M9", 70.16, 35.985], ["M9", 70.16, 41.985], ["M9", 70.16, 47.985],
-  ["M9", 67.96, 35.985], ["M9", 67.96, 41.985], ["M9", 67.96, 47.985], ["M9", 72.36, 79.185],
-  ["M9", 72.36, 85.185], ["M9", 72.36, 91.185], ["M9", 70.16, 79.185], ["M9", 70.16, 85.185],
-  ["M9", 70.16, 91.185], ["M9", 67.96, 79.185], ["M9", 67.96, 85.185], ["M9", 67.96, 91.185],
-  ["M9", 72.36, 122.385], ["M9", 72.36, 128.385], ["M9", 72.36, 134.385], ["M9", 70.16, 122.385],
-  ["M9", 70.16, 128.385], ["M9", 70.16, 134.385], ["M9", 67.96, 122.385], ["M9", 67.96, 128.385],
-  ["M9", 67.96, 134.385], ["M9", 72.36, 165.585], ["M9", 72.36, 171.585], ["M9", 72.36, 177.585],
-  ["M9", 70.16, 165.585], ["M9", 70.16, 171.585], ["M9", 70.16, 177.585], ["M9", 67.96, 165.585],
-  ["M9", 67.96, 171.585], ["M9", 67.96, 177.585], ["M9", 72.36, 208.785], ["M9", 72.36, 214.785],
-  ["M9", 72.36, 220.785], ["M9", 70.16, 208.785], ["M9", 70.16, 214.785], ["M9", 70.16, 220.785],
-  ["M9", 67.96, 208.785], ["M9", 67.96, 214.785], ["M9", 67.96, 220.785], ["M9", 72.36, 251.985],
-  ["M9", 72.36, 257.985], ["M9", 72.36, 263.985], ["M9", 70.16, 251.985], ["M9", 70.16, 257.985],
-  ["M9", 70.16, 263.985], ["M9", 67.96, 251.985], ["M9", 67.96, 257.985], ["M9", 67.96, 263.985],
-  ["M9", 115.56, 35.985], ["M9", 115.56, 41.985], ["M9", 115.56, 47.985], ["M9", 113.36, 35.985],
-  ["M9", 113.36, 41.985], ["M9", 113.36, 47.985], ["M9", 111.16, 35.985], ["M9", 111.16, 41.985],
-  ["M9", 111.16, 47.985], ["M9", 115.56, 79.185], ["M9", 115.56, 85.185], ["M9", 115.56, 91.185],
-  ["M9", 113.36, 79.185], ["M9", 113.36, 85.185], ["M9", 113.36, 91.185], ["M9", 111.16, 79.185],
-  ["M9", 111.16, 85.185], ["M9", 111.16, 91.185], ["M9", 115.56, 122.385], ["M9", 115.56, 128.385],
-  ["M9", 115.56, 134.385], ["M9", 113.36, 122.385], ["M9", 113.36, 128.385], ["M9", 113.36, 134.385],
-  ["M9", 111.16, 122.385], ["M9", 111.16, 128.385], ["M9", 111.16, 134.385], ["M9", 115.56, 165.585],
-  ["M9", 115.56, 171.585], ["M9", 115.56, 177.585], ["M9", 113.36, 165.585], ["M9", 113.36, 171.585],
-  ["M9", 113.36, 177.585], ["M9", 111.16, 165.585], ["M9", 111.16, 171.585], ["M9", 111.16, 177.585],
-  ["M9", 115.56, 208.785], ["M9", 115.56, 214.785], ["M9", 115.56, 220.785], ["M9", 113.36, 208.785],
-  ["M9", 113.36, 214.785], ["M9", 113.36, 220.785], ["M9", 111.16, 208.785], ["M9", 111.16, 214.785],
-  ["M9", 111.16, 220.785], ["M9", 115.56, 251.985], ["M9", 115.56, 257.985], ["M9", 115.56, 263.985],
-  ["M9", 113.36, 251.985], ["M9", 113.36, 257.985], ["M9", 113.36, 263.985], ["M9", 111.16, 251.985],
-  ["M9", 111.16, 257.985], ["M9", 111.16, 263.985], ["M9", 158.76, 35.985], ["M9", 158.76, 41.985],
-  ["M9", 158.76, 47.985], ["M9", 156.56, 35.985], ["M9", 156.56, 41.985], ["M9", 156.56, 47.985],
-  ["M9", 154.36, 35.985], ["M9", 154.36, 41.985], ["M9", 154.36, 47.985], ["M9", 158.76, 79.185],
-  ["M9", 158.76, 85.185], ["M9", 158.76, 91.185], ["M9", 156.56, 79.185], ["M9", 156.56, 85.185],
-  ["M9", 156.56, 91.185], ["M9", 154.36, 79.185], ["M9", 154.36, 85.185], ["M9", 154.36, 91.185],
-  ["M9", 158.76, 122.385], ["M9", 158.76, 128.385], ["M9", 158.76, 134.385], ["M9", 156.56, 122.385],
-  ["M9", 156.56, 128.385], ["M9", 156.56, 134.385], ["M9", 154.36, 122.385], ["M9", 154.36, 128.385],
-  ["M9", 154.36, 134.385], ["M9", 158.76, 165.585], ["M9", 158.76, 171.585], ["M9", 158.76, 177.585],
-  ["M9", 156.56, 165.585], ["M9", 156.56, 171.585], ["M9", 156.56, 177.585], ["M9", 154.36, 165.585],
-  ["M9", 154.36, 171.585], ["M9", 154.36, 177.585], ["M9", 158.76, 208.785], ["M9", 158.76, 214.785],
-  ["M9", 158.76, 220.785], ["M9", 156.56, 208.785], ["M9", 156.56, 214.785], ["M9", 156.56, 220.785],
-  ["M9", 154.36, 208.785], ["M9", 154.36, 214.785], ["M9", 154.36, 220.785], ["M9", 158.76, 251.985],
-  ["M9", 158.76, 257.985], ["M9", 158.76, 263.985], ["M9", 156.56, 251.985], ["M9", 156.56, 257.985],
-  ["M9", 156.56, 263.985], ["M9", 154.36, 251.985], ["M9", 154.36, 257.985], ["M9", 154.36, 263.985],
-  ["M9", 201.96, 35.985], ["M9", 201.96, 41.985], ["M9", 201.96, 47.985], ["M9", 199.76, 35.985],
-  ["M9", 199.76, 41.985], ["M9", 199.76, 47.985], ["M9", 197.56, 35.985], ["M9", 197.56, 41.985],
-  ["M9", 197.56, 47.985], ["M9", 201.96, 79.185], ["M9", 201.96, 85.185], ["M9", 201.96, 91.185],
-  ["M9", 199.76, 79.185], ["M9", 199.76, 85.185], ["M9", 199.76, 91.185], ["M9", 197.56, 79.185],
-  ["M9", 197.56, 85.185], ["M9", 197.56, 91.185], ["M9", 201.96, 122.385], ["M9", 201.96, 128.385],
-  ["M9", 201.96, 134.385], ["M9", 199.76, 122.385], ["M9", 199.76, 128.385], ["M9", 199.76, 134.385],
-  ["M9", 197.56, 122.385], ["M9", 197.56, 128.385], ["M9", 197.56, 134.385], ["M9", 201.96, 165.585],
-  ["M9", 201.96, 171.585], ["M9", 201.96, 177.585], ["M9", 199.76, 165.585], ["M9", 199.76, 171.585],
-  ["M9", 199.76, 177.585], ["M9", 197.56, 165.585], ["M9", 197.56, 171.585], ["M9", 197.56, 177.585],
-  ["M9", 201.96, 208.785], ["M9", 201.96, 214.785], ["M9", 201.96, 220.785], ["M9", 199.76, 208.785],
-  ["M9", 199.76, 214.785], ["M9", 199.76, 220.785], ["M9", 197.56, 208.785], ["M9", 197.56, 214.785],
-  ["M9", 197.56, 220.785], ["M9", 201.96, 251.985], ["M9", 201.96, 257.985], ["M9", 201.96, 263.985],
-  ["M9", 199.76, 251.985], ["M9", 199.76, 257.985], ["M9", 199.76, 263.985], ["M9", 197.56, 251.985],
-  ["M9", 197.56, 257.985], ["M9", 197.56, 263.985], ["M9", 245.16, 35.985], ["M9", 245.16, 41.985],
-  ["M9", 245.16, 47.985], ["M9", 242.96, 35.985], ["M9", 242.96, 41.985], ["M9", 242.96, 47.985],
-  ["M9", 240.76, 35.985], ["M9", 240.76, 41.985], ["M9", 240.76, 47.985], ["M9", 245.16, 79.185],
-  ["M9", 245.16, 85.185], ["M9", 245.16, 91.185], ["M9", 242.96, 79.185], ["M9", 242.96, 85.185],
-  ["M9", 242.96, 91.185], ["M9", 240.76, 79.185], ["M9", 240.76, 85.185], ["M9", 240.76, 91.185],
-  ["M9", 245.16, 122.385], ["M9", 245.16, 128.385], ["M9", 245.16, 134.385], ["M9", 242.96, 122.385],
-  ["M9", 242.96, 128.385], ["M9", 242.96, 134.385], ["M9", 240.76, 122.385], ["M9", 240.76, 128.385],
-  ["M9", 240.76, 134.385], ["M9", 245.16, 165.585], ["M9", 245.16, 171.585], ["M9", 245.16, 177.585],
-  ["M9", 242.96, 165.585], ["M9", 242.96, 171.585], ["M9", 242.96, 177.585], ["M9", 240.76, 165.585],
-  ["M9", 240.76, 171.585], ["M9", 240.76, 177.585], ["M9", 245.16, 208.785], ["M9", 245.16, 214.785],
-  ["M9", 245.16, 220.785], ["M9", 242.96, 208.785], ["M9", 242.96, 214.785], ["M9", 242.96, 220.785],
-  ["M9", 240.76, 208.785], ["M9", 240.76, 214.785], ["M9", 240.76, 220.785], ["M9", 245.16, 251.985],
-  ["M9", 245.16, 257.985], ["M9", 245.16, 263.985], ["M9", 242.96, 251.985], ["M9", 242.96, 257.985],
-  ["M9", 242.96, 263.985], ["M9", 240.76, 251.985], ["M9", 240.76, 257.985], ["M9", 240.76, 263.985],
-  ["M9", 288.36, 79.185], ["M9", 288.36, 85.185], ["M9", 288.36, 91.185], ["M9", 286.16, 79.185],
-  ["M9", 286.16, 85.185], ["M9", 286.16, 91.185], ["M9", 283.96, 79.185], ["M9", 283.96, 85.185],
-  ["M9", 283.96, 91.185], ["M9", 288.36, 122.385], ["M9", 288.36, 128.385], ["M9", 288.36, 134.385],
-  ["M9", 286.16, 122.385], ["M9", 286.16, 128.385], ["M9", 286.16, 134.385], ["M9", 283.96, 122.385],
-  ["M9", 283.96, 128.385], ["M9", 283.96, 134.385], ["M9", 288.36, 165.585], ["M9", 288.36, 171.585],
-  ["M9", 288.36, 177.585], ["M9", 286.16, 165.585], ["M9", 286.16, 171.585], ["M9", 286.16, 177.585],
-  ["M9", 283.96, 165.585], ["M9", 283.96, 171.585], ["M9", 283.96, 177.585], ["M9", 288.36, 208.785],
-  ["M9", 288.36, 214.785], ["M9", 288.36, 220.785], ["M9", 286.16, 208.785], ["M9", 286.16, 214.785],
-  ["M9", 286.16, 220.785], ["M9", 283.96, 208.785], ["M9", 283.96, 214.785], ["M9", 283.96, 220.785],
-  ["M9", 288.36, 251.985], ["M9", 288.36, 257.985], ["M9", 288.36, 263.985], ["M9", 286.16, 251.985],
-  ["M9", 286.16, 257.985], ["M9", 286.16, 263.985], ["M9", 283.96, 251.985], ["M9", 283.96, 257.985],
-  ["M9", 283.96, 263.985],
+  ["M9", 29.76, 35.985], ["M9", 29.76, 41.985], ["M9", 29.76, 47.985], ["M9", 26.76, 35.985],
+  ["M9", 26.76, 41.985], ["M9", 26.76, 47.985], ["M9", 23.76, 35.985], ["M9", 23.76, 41.985],
+  ["M9", 23.76, 47.985], ["M9", 29.76, 79.185], ["M9", 29.76, 85.185], ["M9", 29.76, 91.185],
+  ["M9", 26.76, 79.185], ["M9", 26.76, 85.185], ["M9", 26.76, 91.185], ["M9", 23.76, 79.185],
+  ["M9", 23.76, 85.185], ["M9", 23.76, 91.185], ["M9", 29.76, 122.385], ["M9", 29.76, 128.385],
+  ["M9", 29.76, 134.385], ["M9", 26.76, 122.385], ["M9", 26.76, 128.385], ["M9", 26.76, 134.385],
+  ["M9", 23.76, 122.385], ["M9", 23.76, 128.385], ["M9", 23.76, 134.385], ["M9", 29.76, 165.585],
+  ["M9", 29.76, 171.585], ["M9", 29.76, 177.585], ["M9", 26.76, 165.585], ["M9", 26.76, 171.585],
+  ["M9", 26.76, 177.585], ["M9", 23.76, 165.585], ["M9", 23.76, 171.585], ["M9", 23.76, 177.585],
+  ["M9", 29.76, 208.785], ["M9", 29.76, 214.785], ["M9", 29.76, 220.785], ["M9", 26.76, 208.785],
+  ["M9", 26.76, 214.785], ["M9", 26.76, 220.785], ["M9", 23.76, 208.785], ["M9", 23.76, 214.785],
+  ["M9", 23.76, 220.785], ["M9", 29.76, 251.985], ["M9", 29.76, 257.985], ["M9", 29.76, 263.985],
+  ["M9", 26.76, 251.985], ["M9", 26.76, 257.985], ["M9", 26.76, 263.985], ["M9", 23.76, 251.985],
+  ["M9", 23.76, 257.985], ["M9", 23.76, 263.985], ["M9", 72.96, 35.985], ["M9", 72.96, 41.985],
+  ["M9", 72.96, 47.985], ["M9", 69.96, 35.985], ["M9", 69.96, 41.985], ["M9", 69.96, 47.985],
+  ["M9", 66.96, 35.985], ["M9", 66.96, 41.985], ["M9", 66.96, 47.985], ["M9", 72.96, 79.185],
+  ["M9", 72.96, 85.185], ["M9", 72.96, 91.185], ["M9", 69.96, 79.185], ["M9", 69.96, 85.185],
+  ["M9", 69.96, 91.185], ["M9", 66.96, 79.185], ["M9", 66.96, 85.185], ["M9", 66.96, 91.185],
+  ["M9", 72.96, 122.385], ["M9", 72.96, 128.385], ["M9", 72.96, 134.385], ["M9", 69.96, 122.385],
+  ["M9", 69.96, 128.385], ["M9", 69.96, 134.385], ["M9", 66.96, 122.385], ["M9", 66.96, 128.385],
+  ["M9", 66.96, 134.385], ["M9", 72.96, 165.585], ["M9", 72.96, 171.585], ["M9", 72.96, 177.585],
+  ["M9", 69.96, 165.585], ["M9", 69.96, 171.585], ["M9", 69.96, 177.585], ["M9", 66.96, 165.585],
+  ["M9", 66.96, 171.585], ["M9", 66.96, 177.585], ["M9", 72.96, 208.785], ["M9", 72.96, 214.785],
+  ["M9", 72.96, 220.785], ["M9", 69.96, 208.785], ["M9", 69.96, 214.785], ["M9", 69.96, 220.785],
+  ["M9", 66.96, 208.785], ["M9", 66.96, 214.785], ["M9", 66.96, 220.785], ["M9", 72.96, 251.985],
+  ["M9", 72.96, 257.985], ["M9", 72.96, 263.985], ["M9", 69.96, 251.985], ["M9", 69.96, 257.985],
+  ["M9", 69.96, 263.985], ["M9", 66.96, 251.985], ["M9", 66.96, 257.985], ["M9", 66.96, 263.985],
+  ["M9", 116.16, 35.985], ["M9", 116.16, 41.985], ["M9", 116.16, 47.985], ["M9", 113.16, 35.985],
+  ["M9", 113.16, 41.985], ["M9", 113.16, 47.985], ["M9", 110.16, 35.985], ["M9", 110.16, 41.985],
+  ["M9", 110.16, 47.985], ["M9", 116.16, 79.185], ["M9", 116.16, 85.185], ["M9", 116.16, 91.185],
+  ["M9", 113.16, 79.185], ["M9", 113.16, 85.185], ["M9", 113.16, 91.185], ["M9", 110.16, 79.185],
+  ["M9", 110.16, 85.185], ["M9", 110.16, 91.185], ["M9", 116.16, 122.385], ["M9", 116.16, 128.385],
+  ["M9", 116.16, 134.385], ["M9", 113.16, 122.385], ["M9", 113.16, 128.385], ["M9", 113.16, 134.385],
+  ["M9", 110.16, 122.385], ["M9", 110.16, 128.385], ["M9", 110.16, 134.385], ["M9", 116.16, 165.585],
+  ["M9", 116.16, 171.585], ["M9", 116.16, 177.585], ["M9", 113.16, 165.585], ["M9", 113.16, 171.585],
+  ["M9", 113.16, 177.585], ["M9", 110.16, 165.585], ["M9", 110.16, 171.585], ["M9", 110.16, 177.585],
+  ["M9", 116.16, 208.785], ["M9", 116.16, 214.785], ["M9", 116.16, 220.785], ["M9", 113.16, 208.785],
+  ["M9", 113.16, 214.785], ["M9", 113.16, 220.785], ["M9", 110.16, 208.785], ["M9", 110.16, 214.785],
+  ["M9", 110.16, 220.785], ["M9", 116.16, 251.985], ["M9", 116.16, 257.985], ["M9", 116.16, 263.985],
+  ["M9", 113.16, 251.985], ["M9", 113.16, 257.985], ["M9", 113.16, 263.985], ["M9", 110.16, 251.985],
+  ["M9", 110.16, 257.985], ["M9", 110.16, 263.985], ["M9", 159.36, 35.985], ["M9", 159.36, 41.985],
+  ["M9", 159.36, 47.985], ["M9", 156.36, 35.985], ["M9", 156.36, 41.985], ["M9", 156.36, 47.985],
+  ["M9", 153.36, 35.985], ["M9", 153.36, 41.985], ["M9", 153.36, 47.985], ["M9", 159.36, 79.185],
+  ["M9", 159.36, 85.185], ["M9", 159.36, 91.185], ["M9", 156.36, 79.185], ["M9", 156.36, 85.185],
+  ["M9", 156.36, 91.185], ["M9", 153.36, 79.185], ["M9", 153.36, 85.185], ["M9", 153.36, 91.185],
+  ["M9", 159.36, 122.385], ["M9", 159.36, 128.385], ["M9", 159.36, 134.385], ["M9", 156.36, 122.385],
+  ["M9", 156.36, 128.385], ["M9", 156.36, 134.385], ["M9", 153.36, 122.385], ["M9", 153.36, 128.385],
+  ["M9", 153.36, 134.385], ["M9", 159.36, 165.585], ["M9", 159.36, 171.585], ["M9", 159.36, 177.585],
+  ["M9", 156.36, 165.585], ["M9", 156.36, 171.585], ["M9", 156.36, 177.585], ["M9", 153.36, 165.585],
+  ["M9", 153.36, 171.585], ["M9", 153.36, 177.585], ["M9", 159.36, 208.785], ["M9", 159.36, 214.785],
+  ["M9", 159.36, 220.785], ["M9", 156.36, 208.785], ["M9", 156.36, 214.785], ["M9", 156.36, 220.785],
+  ["M9", 153.36, 208.785], ["M9", 153.36, 214.785], ["M9", 153.36, 220.785], ["M9", 159.36, 251.985],
+  ["M9", 159.36, 257.985], ["M9", 159.36, 263.985], ["M9", 156.36, 251.985], ["M9", 156.36, 257.985],
+  ["M9", 156.36, 263.985], ["M9", 153.36, 251.985], ["M9", 153.36, 257.985], ["M9", 153.36, 263.985],
+  ["M9", 202.56, 35.985], ["M9", 202.56, 41.985], ["M9", 202.56, 47.985], ["M9", 199.56, 35.985],
+  ["M9", 199.56, 41.985], ["M9", 199.56, 47.985], ["M9", 196.56, 35.985], ["M9", 196.56, 41.985],
+  ["M9", 196.56, 47.985], ["M9", 202.56, 79.185], ["M9", 202.56, 85.185], ["M9", 202.56, 91.185],
+  ["M9", 199.56, 79.185], ["M9", 199.56, 85.185], ["M9", 199.56, 91.185], ["M9", 196.56, 79.185],
+  ["M9", 196.56, 85.185], ["M9", 196.56, 91.185], ["M9", 202.56, 122.385], ["M9", 202.56, 128.385],
+  ["M9", 202.56, 134.385], ["M9", 199.56, 122.385], ["M9", 199.56, 128.385], ["M9", 199.56, 134.385],
+  ["M9", 196.56, 122.385], ["M9", 196.56, 128.385], ["M9", 196.56, 134.385], ["M9", 202.56, 165.585],
+  ["M9", 202.56, 171.585], ["M9", 202.56, 177.585], ["M9", 199.56, 165.585], ["M9", 199.56, 171.585],
+  ["M9", 199.56, 177.585], ["M9", 196.56, 165.585], ["M9", 196.56, 171.585], ["M9", 196.56, 177.585],
+  ["M9", 202.56, 208.785], ["M9", 202.56, 214.785], ["M9", 202.56, 220.785], ["M9", 199.56, 208.785],
+  ["M9", 199.56, 214.785], ["M9", 199.56, 220.785], ["M9", 196.56, 208.785], ["M9", 196.56, 214.785],
+  ["M9", 196.56, 220.785], ["M9", 202.56, 251.985], ["M9", 202.56, 257.985], ["M9", 202.56, 263.985],
+  ["M9", 199.56, 251.985], ["M9", 199.56, 257.985], ["M9", 199.56, 263.985], ["M9", 196.56, 251.985],
+  ["M9", 196.56, 257.985], ["M9", 196.56, 263.985], ["M9", 245.76, 35.985], ["M9", 245.76, 41.985],
+  ["M9", 245.76, 47.985], ["M9", 242.76, 35.985], ["M9", 242.76, 41.985], ["M9", 242.76, 47.985],
+  ["M9", 239.76, 35.985], ["M9", 239.76, 41.985], ["M9", 239.76, 47.985], ["M9", 245.76, 79.185],
+  ["M9", 245.76, 85.185], ["M9", 245.76, 91.185], ["M9", 242.76, 79.185], ["M9", 242.76, 85.185],
+  ["M9", 242.76, 91.185], ["M9", 239.76, 79.185], ["M9", 239.76, 85.185], ["M9", 239.76, 91.185],
+  ["M9", 245.76, 122.385], ["M9", 245.76, 128.385], ["M9", 245.76, 134.385], ["M9", 242.76, 122.385],
+  ["M9", 242.76, 128.385], ["M9", 242.76, 134.385], ["M9", 239.76, 122.385], ["M9", 239.76, 128.385],
+  ["M9", 239.76, 134.385], ["M9", 245.76, 165.585], ["M9", 245.76, 171.585], ["M9", 245.76, 177.585],
+  ["M9", 242.76, 165.585], ["M9", 242.76, 171.585], ["M9", 242.76, 177.585], ["M9", 239.76, 165.585],
+  ["M9", 239.76, 171.585], ["M9", 239.76, 177.585], ["M9", 245.76, 208.785], ["M9", 245.76, 214.785],
+  ["M9", 245.76, 220.785], ["M9", 242.76, 208.785], ["M9", 242.76, 214.785], ["M9", 242.76, 220.785],
+  ["M9", 239.76, 208.785], ["M9", 239.76, 214.785], ["M9", 239.76, 220.785], ["M9", 245.76, 251.985],
+  ["M9", 245.76, 257.985], ["M9", 245.76, 263.985], ["M9", 242.76, 251.985], ["M9", 242.76, 257.985],
+  ["M9", 242.76, 263.985], ["M9", 239.76, 251.985], ["M9", 239.76, 257.985], ["M9", 239.76, 263.985],
+  ["M9", 288.96, 79.185], ["M9", 288.96, 85.185], ["M9", 288.96, 91.185], ["M9", 285.96, 79.185],
+  ["M9", 285.96, 85.185], ["M9", 285.96, 91.185], ["M9", 282.96, 79.185], ["M9", 282.96, 85.185],
+  ["M9", 282.96, 91.185], ["M9", 288.96, 122.385], ["M9", 288.96, 128.385], ["M9", 288.96, 134.385],
+  ["M9", 285.96, 122.385], ["M9", 285.96, 128.385], ["M9", 285.96, 134.385], ["M9", 282.96, 122.385],
+  ["M9", 282.96, 128.385], ["M9", 282.96, 134.385], ["M9", 288.96, 165.585], ["M9", 288.96, 171.585],
+  ["M9", 288.96, 177.585], ["M9", 285.96, 165.585], ["M9", 285.96, 171.585], ["M9", 285.96, 177.585],
+  ["M9", 282.96, 165.585], ["M9", 282.96, 171.585], ["M9", 282.96, 177.585], ["M9", 288.96, 208.785],
+  ["M9", 288.96, 214.785], ["M9", 288.96, 220.785], ["M9", 285.96, 208.785], ["M9", 285.96, 214.785],
+  ["M9", 285.96, 220.785], ["M9", 282.96, 208.785], ["M9", 282.96, 214.785], ["M9", 282.96, 220.785],
+  ["M9", 288.96, 251.985], ["M9", 288.96, 257.985], ["M9", 288.96, 263.985], ["M9", 285.96, 251.985],
+  ["M9", 285.96, 257.985], ["M9", 285.96, 263.985], ["M9", 282.96, 251.985], ["M9", 282.96, 257.985],
+  ["M9", 282.96, 263.985],
 ]
 
 # register port and resets

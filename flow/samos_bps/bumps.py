@@ -1,10 +1,11 @@
 """Print the supply bumps of the top as signoff [power] sources.
 
-Bumps sit on the M9 straps of pdn.tcl, which eco_grid.tcl widens to 6 um,
-VDD to the east and VSS to the west. Each rail has a bump on every second
-strap of its own and every second row, on a 43.2 um grid, and the VSS grid is
-offset by half a pitch in y from the VDD grid. A bump is a 16 um pad, fed in
-nine points, three along the strap in each of three columns across it.
+Bumps sit on the M9 straps of pdn.tcl, each of which eco_grid.tcl turns into
+three straps of 2 um, 1 um apart, VDD to the east and VSS to the west. Each
+rail has a bump on every second strap of its own and every second row, on a
+43.2 um grid, and the VSS grid is offset by half a pitch in y from the VDD
+grid. A bump is a 16 um pad over the three straps, fed in nine points, three
+along the middle of each strap.
 Bumps whose pad would reach the keep-out at the south-east corner are left
 out.
 """
@@ -19,7 +20,10 @@ KEEPOUT = 35.0
 BUMP_PITCH = 2 * STRAP_PITCH
 PAD = 16.0
 POINTS = (-6.0, 0.0, 6.0)
-COLUMNS = (0.0, 2.2, 4.4)
+STRAP_WIDTH = 1.6        # as pdn.tcl draws it
+WIDENED = 2.0            # eco_grid.tcl: widened away from the partner
+COPY_STEP = 3.0          # eco_grid.tcl: two copies beside it, 1 um apart
+COPIES = 3
 
 
 def straps(first):
@@ -54,7 +58,10 @@ def main():
     for net in ("VDD", "VSS"):
         places = list(bumps(net))
         side = 1 if net == "VDD" else -1
-        points = [(round(x + side * c, 3), round(y + d, 3)) for x, y in places for c in COLUMNS for d in POINTS]
+        # middle of the widened strap, whose edge at the partner stays put
+        middle = WIDENED / 2 if net == "VDD" else STRAP_WIDTH - WIDENED / 2
+        columns = [middle + side * k * COPY_STEP for k in range(COPIES)]
+        points = [(round(x + c, 3), round(y + d, 3)) for x, y in places for c in columns for d in POINTS]
         print(f"# {net}: {len(places)} bumps, {len(points)} points")
         print(f"sources.{net} = [")
         for start in range(0, len(points), 4):

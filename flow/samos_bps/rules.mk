@@ -78,7 +78,8 @@ TOP_ECO_KEY := $(call top_hash,$(addprefix $(TOP_FLOW)/,eco.tcl eco_common.tcl c
 TOP_ECO_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/eco_route.tcl,$(TOP_ECO_KEY))
 TOP_GRID_KEY := $(call top_hash,$(TOP_FLOW)/eco_grid.tcl,$(TOP_ECO_ROUTE_KEY))
 TOP_CLOSURE_KEY := $(call top_hash,$(TOP_ROOT)/flow/common/report.tcl \
-	$(addprefix $(TOP_FLOW)/,closure_extract.tcl closure.tcl eco_common.tcl clock_tree.tcl),$(TOP_GRID_KEY))
+	$(TOP_ROOT)/constraints/samos_bps_func_scan.sdc \
+	$(addprefix $(TOP_FLOW)/,closure_extract.tcl closure.tcl eco_common.tcl clock_tree.tcl plan.tcl scan_order.tcl),$(TOP_GRID_KEY))
 TOP_CLOSURE_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/closure_route.tcl,$(TOP_CLOSURE_KEY))
 TOP_FINAL_KEY := $(call top_hash,$(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,pre_final_report.tcl final_report.tcl),\
 	$(TOP_CLOSURE_ROUTE_KEY) $(call top_settings,finish))
