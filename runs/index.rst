@@ -126,3 +126,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 53,974 placed
      - 7,219 of top cells
      - top-closure.rst
+   * - ``top-closure-2``
+     - top
+     - ed631cb
+     - closure round 2, cut off in detailed routing
+     - +2.1 (estimate)
+     - 0 (estimate)
+     - +8.0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - top-closure-2.rst
