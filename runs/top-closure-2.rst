@@ -29,6 +29,23 @@ The closure stage on the extracted layout:
    * - routing
      - wires of 13,653 nets beside the 352 changed cells removed, 15,021 violations after the first pass
 
+A rebuild of every stage from an empty build folder, on the same scripts, gave the same figures up to the start of the closure's routing (the top's first detailed route again from 15,175 violations to 0). Lines of the closure log:
+
+.. code-block:: text
+
+   [INFO FLW-1009] Scan order: 77 repeaters added on the reordered chains.
+   [INFO FLW-0991] Closure: 5 register clock nets with pins over 60 ps at SS are split.
+   [INFO FLW-0990] Closure: u_min_tree/column_held* slack 0.2 ps into, 42.6 ps out
+   [INFO FLW-0990] Closure: u_min_tree/column_held* slack 14.1 ps into, 30.3 ps out
+   [INFO FLW-0996] Closure: 13 nets with pins over 300 ps of slew take 13 buffers.
+   [INFO FLW-0996] Closure: 4 nets with pins over 300 ps of slew take 9 buffers.
+   [INFO RSZ-0051] Resized 36 instances: 4 up, 0 up match, 0 down, 32 VT
+   [INFO RSZ-0032] Inserted 191 hold buffers.
+   slow     setup WNS      2.1 ps  TNS        0.0 ps  hold WNS     17.8 ps
+   fast     setup WNS    292.6 ps  TNS        0.0 ps  hold WNS      8.0 ps
+   [INFO FLW-0992] Closure: 352 cells new, moved or resized; wires of 351 nets removed.
+   [INFO FLW-0998] Closure: wires of 13653 nets beside the changed cells removed.
+
 The estimate times new and changed nets by their pins' load alone. The setup check of the paths into the tiles' ``scan_in`` was false in ``func`` for this stage, so the paths that the turned chains lengthen were judged for hold only.
 
-Not run: the rest of detailed routing, fill, extraction, the final report, GDS and the sign-off command. The round is rebuilt by ``make final-top`` from the committed scripts.
+Not run in either attempt: the end of the closure's detailed routing, fill, extraction, the final report, GDS and the sign-off command. The round is rebuilt by ``make final-top`` from the committed scripts.

@@ -8,7 +8,7 @@ The picture shows run `top-closure-1`, drawn by `make pictures` from the top's G
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (27 checks). The top is routed to GDS through a scripted ECO and a closure round on the extracted layout (`top-closure-1`, flow scripts of commit 7b25e8a), and its whole sign-off run gives SIGNOFF FAIL: 18 checks pass, and setup (-13.2 ps at SS), hold (-0.6 ps at FF), slew, IR drop, DRC (M8 and M9 straps wider than the deck allows), equivalence and the RTL match (the tiles' scan inputs) are open. Structure, crossings, power and clocks failed in that run only on pending rows that nothing failed under any more; those rows are removed. Each open item is in `signoff/pending` and below.
 
-The flow scripts as committed from ed631cb add a second closure round for those items: each tile heads its scan chain, the M8 and M9 mesh is drawn in straps of 2 um, the tiles' clock nets are rerouted on M6 and M7, and setup into the tiles' scan inputs is false in `func` (the reason is in the SDC). Its one run (`top-closure-2`) ended in detailed routing when the machine stopped, so that round has no routed result and the table below still gives `top-closure-1`.
+The flow scripts as committed from ed631cb add a second closure round for those items: each tile heads its scan chain, the M8 and M9 mesh is drawn in straps of 2 um, the tiles' clock nets are rerouted on M6 and M7, and setup into the tiles' scan inputs is false in `func` (the reason is in the SDC). Its run (`top-closure-2`) has reached the closure's detailed routing twice without finishing it, so that round has no routed result and the table below still gives `top-closure-1`.
 
 **RTL freeze** is declared at commit 0bc3218, the last commit that changed `rtl/`: the whole runs of both levels call for no change of the RTL, and the radius tracker loop, which had, closes after routing. A later RTL change needs a reason from a report, a review or a failing test.
 
