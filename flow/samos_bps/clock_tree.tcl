@@ -243,3 +243,40 @@ proc advance_late {clock gap} {
   }
   utl::info FLW 976 [format "Clock tree: %s mean %.1f ps, %d late clock gates moved up a stage." $clock $target $moved]
 }
+
+# One buffer at the centre of the clock gates whose CLK pins match the
+# patterns drives them all, from the net of the earliest of them. Their
+# registers' clock paths then part only below that buffer, so the slow
+# corner's derates on the tree above no longer count against paths between
+# them. A buffer that drove only gates that moved is removed with its net.
+# Returns the new buffer, or "" if fewer than two gates match.
+proc common_branch {prefix patterns master} {
+  set gates {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern] {
+      lappend gates [list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]]
+    }
+  }
+  if {[llength $gates] < 2} {
+    return ""
+  }
+  set pins [lmap gate [lsort -real -index 0 $gates] { lindex $gate 1 }]
+  set old_nets [lsort -unique [lmap pin [lrange $pins 1 end] { $pin getNet }]]
+  set points [lmap pin $pins { pin_point $pin }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set buffer [buffer_pins $prefix $master $x $y $pins]
+  foreach net $old_nets {
+    if {$net eq [[$buffer findITerm A] getNet]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {!$loads && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  return $buffer
+}

@@ -59,12 +59,14 @@ export REPORT_WATCH_FROM = u_min_tree/column_held*/CLK
 export REPORT_WATCH_TO = u_min_tree/winner*/D
 
 # placement
-# The resizer keeps a tenth of the slew limit in hand for the routed wires.
+# The resizer keeps a quarter of the slew limit in hand for the routed wires:
+# with a tenth, the broadcast nets read up to 364 ps at SS after routing
+# against 320 (top-landing-1), 26% over their placed estimate.
 # It buffers a long net where its route runs, which can be over the middle of
 # a tile, more than the detailed placer's default 27 um from any row, so the
 # placer may move a cell up to 80 um.
 export PLACE_DENSITY = 0.55
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 25
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl

@@ -61,6 +61,24 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# radius tracker's branch
+# Each half of the tracker's loop (radius registers to the ring decision,
+# and back through the update) and the path from the tracker's shift field
+# in the register file to the radii had its two ends on different leaves of
+# the tree, parting below its root. The slow corner's derates of 5% on the
+# stages below then cost each of them about 30 ps after routing
+# (top-landing-1), on paths that end within 40 ps of the period. One buffer
+# drives the tracker's clock gates and the register file's control gate, so
+# that these paths part only below it.
+set branch [common_branch tracker_clock {u_ring_track/*u_icg/CLK u_regfile/u_control_gate/u_icg/CLK} \
+  BUFx12_ASAP7_75t_L]
+if {$branch eq ""} {
+  utl::error FLW 970 "Clock tree: the tracker's clock gates were not found."
+}
+utl::info FLW 969 "Clock tree: [llength [[[$branch findITerm Y] getNet] getITerms]] pins on the tracker's branch."
+detailed_placement
+estimate_parasitics -placement
+
 # radius tracker
 # The learned radii are updated from the ring decision of the cycle before,
 # and the radii feed the next decision, a loop of two cycles. The decision
@@ -135,8 +153,13 @@ foreach pattern {u_ring_track/g_radius* u_ring_track/offset* u_ring_track/points
 
 # clock-pin slew
 # Sign-off holds register clock pins to 60 ps at TT, and routed leaves read
-# slower than their estimate, so the drivers of pins over 45 ps at SS take
-# the next larger buffer.
+# slower than their estimate. A leaf whose registers the edits and the
+# placer spread again is split once more (a BUFx24 drove 13 registers over
+# 58 by 22 um at 76.9 ps in top-landing-1), and the drivers of pins over
+# 45 ps at SS take the next larger buffer, or a buffer below a clock gate.
+split_leaves 45 BUFx8_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
 foreach pass {1 2} {
   set resized [upsize_clock_drivers 45]
   utl::info FLW 984 "Clock tree: $resized drivers of slow register clock pins take a larger buffer."

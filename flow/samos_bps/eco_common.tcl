@@ -97,7 +97,9 @@ proc group_slack {pattern direction} {
 
 # clock-pin slew
 # The drivers of register clock pins slower than the limit take the next
-# larger buffer. Returns how many were resized.
+# larger buffer. A clock gate that drives such pins itself has no larger
+# size in the design's cells, so its registers get a buffer of their own
+# below it. Returns how many drivers were resized or buffered.
 proc upsize_clock_drivers {limit} {
   set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -114,7 +116,17 @@ proc upsize_clock_drivers {limit} {
   set resized 0
   foreach inst [dict keys $drivers] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $larger $master]} {
+    if {[string match ICG* $master]} {
+      set loads {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      set points [lmap pin $loads { pin_point $pin }]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+      buffer_pins clock_gate_buffer BUFx8_ASAP7_75t_L $x $y $loads
+      incr resized
+    } elseif {[dict exists $larger $master]} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
       incr resized
     }

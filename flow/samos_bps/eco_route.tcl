@@ -58,6 +58,32 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 998 "ECO: wires of $destroyed nets beside the changed cells removed."
 
+# A later pass can still rip up a wired net further away whose pin has no
+# access point (DRT-1231), as the scan enable of a register-file flop did in
+# top-landing-1. rules.mk then lists the cell in eco_route_retry.txt and
+# starts again, up to four attempts, and each attempt routes all the nets of
+# the listed cells anew.
+set retry_file $::env(RESULTS_DIR)/eco_route_retry.txt
+set retried 0
+if {[file exists $retry_file]} {
+  set handle [open $retry_file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 989 "ECO: $name from $retry_file is not in the database."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr retried
+    }
+  }
+  utl::info FLW 988 "ECO: wires of $retried nets of [llength $names] cells without pin access in an earlier attempt removed."
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $::env(REPORTS_DIR)/drt_eco_antennas.log

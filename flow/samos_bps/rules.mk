@@ -5,6 +5,7 @@ NUM_CORES ?= 4
 TOP_BUILD := $(TOP_ROOT)/build/flow/samos_bps
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/samos_bps/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/samos_bps/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/samos_bps/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_FLOW := $(TOP_ROOT)/flow/samos_bps
 TOP_CONFIG := $(TOP_FLOW)/config.mk
@@ -182,8 +183,16 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
-	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_route run
+	rm -f $(TOP_RESULTS)/eco_route_retry.txt
+	@for attempt in 1 2 3 4; do \
+	  if $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt run; then exit 0; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(TOP_LOGS)/5_2_eco_route_$$attempt.log | tail -1); \
+	  test -n "$$pin" || { echo "error: ECO routing failed (attempt $$attempt) for a reason other than DRT-1231"; exit 1; }; \
+	  echo "ECO routing attempt $$attempt: no access point on $$pin; its cell's nets are routed anew"; \
+	  printf "%s\n" "$${pin%/*}" >> $(TOP_RESULTS)/eco_route_retry.txt; \
+	done; echo "error: ECO routing failed four times on DRT-1231"; exit 1
 	@$(call stage_done,$(TOP_ECO_CORES))
 
 # fill, extraction and the final report, the GDS with the tiles' layout
