@@ -90,6 +90,6 @@ The whole sign-off run then read:
    fail bps_tile: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL samos_bps (not signed off): 20 passed; failed: equiv, rtl, grid, drc, clocks, levels; open: ir, slack, electrical
 
-Equivalence, the RTL match and DRC failed only on their pending rows, under which nothing failed any more: the tiles' ``scan_in`` now match the RTL, and the M8 and M9 straps of 2 um break no rule the deck judges (the deck ran on 198 of the die's 990 windows). Those rows are removed. Size, structure, crossings, bench, gate-level simulation, mutants, routing, LVS, power and the die-area goal passed; the synthesized top has 43,223 cells against the bound of 80,100. ``levels`` failed because the tile's GDS file was written again when the tile's final stage reran from the same database, after the tile's whole run had judged the first copy. The floating strap copies are the ones that ``grid.tcl`` now removes; the cause of the 2,000 VSS pins cut off was not found in this session. The register clock pins over 60 ps at TT are driven straight by clock gates, which the clock-tree stage's upsizing does not touch.
+Equivalence, the RTL match and DRC failed only on their pending rows, under which nothing failed any more: the tiles' ``scan_in`` now match the RTL, and the M8 and M9 straps of 2 um break no rule the deck judges (the deck ran on 198 of the die's 990 windows). Those rows are removed. Size, structure, crossings, bench, gate-level simulation, mutants, routing, LVS, power and the die-area goal passed; the synthesized top has 43,223 cells against the bound of 80,100. ``levels`` failed because the tile's GDS file was written again when the tile's final stage reran from the same database, after the tile's whole run had judged the first copy. The floating strap copies are the ones that ``grid.tcl`` now removes (9c8f38f). The 2,000 VSS pins cut off come from the same copies: ``check_power_grid`` with ``-error_file`` on this run's floorplan database lists every VSS shape on M1 to M9 as cut off except the westmost M9 copy (x 0.36 to 2.36 um), which no via reaches because the M8 straps begin at x 6.76 um, so the check had taken that copy as its start. On the floorplan of de864e9, which removed six copies without a via, ``check_power_grid -net VSS`` and ``-net VDD`` list only the pins of the cells that are not yet placed. The register clock pins over 60 ps at TT are driven straight by clock gates, which the clock-tree stage's upsizing does not touch.
 
 The scan shift check passed on the final netlists (17 chains, 48,547 scan flops, every chain from ``scan_in[i]`` through tile i), and so did the four-state check. Flat timing, the power ratios and ``make handoff`` were not run on this run.

@@ -35,7 +35,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration: model self-test and case check, sign-off of design, bench and mutants at both levels, the tile through global placement with its flow checks, `signoff --early` at both levels, and the floorplan check |
+| `make -j3 test` | the test command of continuous integration: model self-test and case check, sign-off of design, bench and mutants at both levels, the tile through global placement with its flow checks, `signoff --early` at both levels, and the floorplan check; with `-j3` the two function runs go beside the flows |
 | `make place-tile`, `make place-top` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make views-tile` | the tile from synthesis to GDS and its Liberty views at SS, TT and FF, each in a session of its own corner |
 | `make final-top` | the top from synthesis through one detailed route, the ECO stage on its extracted layout (`eco_extract.tcl`, `eco.tcl`, `eco_route.tcl`), fill, extraction and GDS |
