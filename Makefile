@@ -34,7 +34,7 @@ TILE_RTL ?= $(shell $(PYTHON) $(ROOT)/flow/common/rtl_files.py $(ROOT) bps_tile)
 # DFFHQx4 is the only flop with Q, and it has no scan twin.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) PROJECT_ROOT=$(ROOT) \
 	TILE_RTL="$(TILE_RTL)" DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=$(NUM_CORES)
 
@@ -211,7 +211,7 @@ test-floorplan-tile: place-tile
 # The top reads the tile's views when make starts, so it runs in a make of
 # its own once the tile's abstract exists.
 test-flow-top: abstract-tile
-	$(MAKE) --no-print-directory -C $(ROOT) place-top check-floorplan-top check-floorplan-case
+	$(MAKE) -j1 --no-print-directory -C $(ROOT) place-top check-floorplan-top check-floorplan-case
 
 test-early-top: test-flow-top
 	cd $(ROOT) && signoff run signoff/samos_bps.toml --early $(ROOT)/build/flow/samos_bps/results/asap7/samos_bps/base/3_place.odb \
@@ -241,7 +241,7 @@ signoff-tile:
 	cd $(ROOT) && signoff run signoff/bps_tile.toml -j 4 --out build/signoff/bps_tile
 
 flow-top:
-	$(MAKE) --no-print-directory -C $(ROOT) final-top picture-top
+	$(MAKE) -j1 --no-print-directory -C $(ROOT) final-top picture-top
 
 signoff-top:
 	cd $(ROOT) && signoff run signoff/samos_bps.toml -j 12 --out build/signoff/samos_bps

@@ -46,7 +46,7 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 TOP_TILE_STUB := $(TOP_BUILD)/bps_tile_stub.v
 TOP_SYNTH_RTL = $(filter-out %/bps_tile.sv,$(TOP_RTL)) $(TOP_TILE_STUB)
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
 	VERILOG_FILES="$(TOP_SYNTH_RTL)" DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(NUM_CORES) \
 	TILE_LEF=$(TOP_VIEWS)/bps_tile.lef TILE_LIB_SLOW=$(TOP_VIEWS)/bps_tile_slow.lib \
