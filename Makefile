@@ -185,8 +185,8 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: test test-model test-function-top test-function-tile test-early-tile test-flow-top test-early-top \
 	test-floorplan-tile
 test: test-model test-function-top test-function-tile ci-flow test-early-tile test-floorplan-tile test-flow-top \
-	test-early-top
-	@echo "test: 8 passed, 0 failed"
+	test-early-top check-gates check-gates-case
+	@echo "test: 10 passed, 0 failed"
 
 test-model:
 	cd $(ROOT) && $(PYTHON) -m model.selftest

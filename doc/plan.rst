@@ -487,7 +487,7 @@ Each reset input asserts asynchronously into a two-flop synchronizer of each dom
 Power management
 ----------------
 
-Full load is every tile enabled at one symbol per cycle. Every clock gate is transparent while ``scan_en`` or ``test_mode`` is high (the test enable of its ICG cell), so every chain shifts whatever the valid, enable and reset bits hold. Clock gates sit at the root of each tile, on each history row, on each pipeline stage (enabled by that stage's valid) and on each register-file word, and every one of them opens for reset. The tile's root gate is enabled by its registered enable, by any valid bit in its pipeline, or by reset, so a tile always drains before it stops. The gated input registers of a tile isolate its offset and weight multipliers. Tiles are numbered by column from west to east, so a profile with 8 tiles leaves the two east columns and their broadcast registers idle.
+Full load is every tile enabled at one symbol per cycle. Every clock gate is transparent while ``scan_en`` or ``test_mode`` is high (the test enable of its ICG cell), so every chain shifts whatever the valid, enable and reset bits hold. Clock gates sit at the root of each tile, on each history row, on each pipeline stage (enabled by that stage's valid) and on each register-file word, and every one of them opens for reset. The tile registers its reset, valid and enable inputs before they reach a gate. Its root gate is enabled by a registered valid symbol that the tile is enabled for, by any valid bit in its pipeline, or by the registered reset, so a tile always drains before it stops. The gated input registers of a tile isolate its offset and weight multipliers. Tiles are numbered by column from west to east, so a profile with 8 tiles leaves the two east columns and their broadcast registers idle.
 
 Floorplan
 ---------

@@ -47,10 +47,11 @@ CHECK_VIEWS :=
 endif
 CHECK_IR_REPORTS ?= $(CHECK_SIGNOFF)/bps_tile/report.json $(CHECK_SIGNOFF)/samos_bps/report.json
 
-.PHONY: check-scripts check-scan check-four-state check-power check-flat-timing \
-	check-scripts-cases check-scan-case check-four-state-case check-power-case check-flat-timing-case
+.PHONY: check-scripts check-scan check-four-state check-power check-flat-timing check-gates \
+	check-scripts-cases check-scan-case check-four-state-case check-power-case check-flat-timing-case \
+	check-gates-case
 
-check-scripts: check-scan check-four-state check-power check-flat-timing
+check-scripts: check-scan check-four-state check-power check-flat-timing check-gates
 
 # placed views
 $(CHECK_BUILD)/views/bps_tile_place.v: $(CHECK_TILE_BASE)/3_place.odb
@@ -94,6 +95,11 @@ check-flat-timing: $(CHECK_VIEWS)
 	  --top-spef $(CHECK_TOP_SPEF) --tile-spef $(CHECK_TILE_SPEF) --constraints constraints \
 	  --work $(CHECK_BUILD)/flat_timing --parallel 2
 
+# clock gates of every tile against the gating rule, in each run of both
+# benches; the RTL alone, so it runs at every stage
+check-gates:
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/gate_check.py --work $(CHECK_BUILD)/gates --jobs $(CHECK_CORES)
+
 # Each script must reject its bad input and name the faults that the case
 # lists, one per line of its expected_failures file.
 CHECK_CASES := $(CHECK_ROOT)/tests/cases
@@ -125,7 +131,18 @@ CHECK_FLAT_TIMING_CASE = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/flat_timing.py --
 	--top-spef $(CHECK_NETLISTS)/samos_bps.spef --tile-spef $(CHECK_NETLISTS)/bps_tile.spef \
 	--constraints $(CHECK_NETLISTS) --work $(CHECK_BUILD)/cases/flat_timing
 
-check-scripts-cases: check-scan-case check-four-state-case check-power-case check-flat-timing-case
+check-scripts-cases: check-scan-case check-four-state-case check-power-case check-flat-timing-case check-gates-case
+
+# the tile with stage 7's clock gate held open
+CHECK_GATES_COPY := $(CHECK_BUILD)/cases/gates/bps_tile.sv
+CHECK_GATES_CASE = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/gate_check.py --work $(CHECK_BUILD)/cases/gates \
+	--jobs $(CHECK_CORES) --replace rtl/bps_tile.sv=$(CHECK_GATES_COPY)
+
+check-gates-case:
+	@mkdir -p $(dir $(CHECK_GATES_COPY))
+	sed 's/(stage_load\[stage\]),/(stage_load[stage] | (stage == 7)),/' $(CHECK_ROOT)/rtl/bps_tile.sv > $(CHECK_GATES_COPY)
+	@! cmp -s $(CHECK_ROOT)/rtl/bps_tile.sv $(CHECK_GATES_COPY) || { echo "error: the gate case changed nothing in rtl/bps_tile.sv"; exit 1; }
+	$(call check_rejects,$(CHECK_GATES_CASE),gates,$(CHECK_CASES)/script_gates/expected_failures.txt)
 
 check-scan-case:
 	$(call check_rejects,$(CHECK_SCAN_CASE),scan_shift,$(CHECK_CASES)/script_scan/expected_failures.txt)

@@ -35,7 +35,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | command | what it does |
 |---|---|
-| `make -j3 test` | the test command of continuous integration: model self-test and case check, sign-off of design, bench and mutants at both levels, the tile through global placement with its flow checks, `signoff --early` at both levels, and the floorplan check; with `-j3` the two function runs go beside the flows |
+| `make -j3 test` | the test command of continuous integration: model self-test and case check, sign-off of design, bench and mutants at both levels, the tile through global placement with its flow checks, `signoff --early` at both levels, the floorplan check and the clock-gate check with its bad case; with `-j3` the two function runs go beside the flows |
 | `make place-tile`, `make place-top` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make views-tile` | the tile from synthesis to GDS and its Liberty views at SS, TT and FF, each in a session of its own corner |
 | `make final-top` | the top from synthesis through one detailed route, the ECO stage on its extracted layout (`eco_extract.tcl`, `eco.tcl`, `eco_route.tcl`), fill, extraction and GDS |
@@ -82,6 +82,6 @@ Figures are from the whole sign-off run of `top-landing-1` unless a line says ot
 - Flat timing across the hierarchy reads the same setup miss as sign-off (-38.5 ps) and hold -2.9 ps at SS and -0.1 ps at FF, with 87.1 ps of setup into the tiles and 425.3 ps out of them. `make CHECK_STAGE=final check-power` gives the ratios in the table on `top-landing-1` and then fails, because it cannot read a drop figure from the sign-off run while the grid is not in one piece. The hand-off views have not been written from `top-landing-1`. The levels check fails because the tile's GDS file was written again from the same database after the tile's whole run had judged the first copy, so the tile's run must be repeated.
 - The ECO and final stages of `top-landing-1` were finished by hand (the ECO's stamp made by hand, fill, extraction and GDS from the routed database), and 166c250 changed the key of the place stage after that run, so `make` rebuilds the top from placement.
 - `make signoff` has not been run once from an empty build folder; the stage times above add to about five hours.
-- Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the bench may not reach inside the design.
+- Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
 - Continuous integration passed on a clean clone of 166c250 in 31 minutes, run at low priority beside the top's detailed routing, against 20 minutes on an idle machine before this round.
