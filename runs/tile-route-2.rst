@@ -43,3 +43,5 @@ Run ``tile-route-2`` rebuilt the tile from synthesis with the flow of 67234f3, o
 Wall times, at the flow's 4 threads and 8 for routing: synthesis 0.7 min, floorplan 1.0, placement 2.4, clock tree 2.0, global routing 3.2, detailed routing 33.4 (0 violations after the third pass), fill and final report 1.3, and the three views about 2 minutes; 49.6 minutes from synthesis to the picture. The whole sign-off run took 12.6 minutes at 4 cores. The views of this run were written by a working copy of ``abstract.tcl`` and were written again when the views script was committed.
 
 Hold at FF still keeps only 6.0 ps, within the 4 to 6 ps that flat timing at the top reads worse inside a block.
+
+The tile's final stage later ran again from the same routed database and wrote its GDS file anew, which the top's ``levels`` check then refused, since no tile run had judged that file. The whole run was repeated on it without ``--record`` (``tile-route-2b``, 13.8 minutes at 4 cores): SIGNOFF PASS bps_tile, 28 checks, with every figure within the record check's 2% of ``runs/signoff.csv``.
