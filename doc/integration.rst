@@ -109,7 +109,7 @@ The supply pins are on M9. The grid is drawn at the floorplan by ``flow/samos_bp
      - mesh over the whole die, each strap three straps of 2 um, 1 um apart
      - 21.6 um for each net
 
-pdngen draws each M8 and M9 strap 1.6 um wide, and ``grid.tcl`` widens it by 0.4 um away from its partner of the other net and adds two copies beside it on a 3 um step, VDD to the north and east, VSS to the south and west, with the vias from M7 to M9 repeated over the new crossings. Because the deck allows M8 and M9 wires of at most 2 um, no wider strap is drawn. The LEF's ``VDD`` and ``VSS`` pins are the 1.6 um M9 straps that pdngen draws, 15 for each net, from y = 2.151 to 297.819 um. The straps east of x = 289.296 um start at y = 36 um, above the keep-out. The widened part and the copies are metal of the same net but are not pins.
+pdngen draws each M8 and M9 strap 1.6 um wide, and ``grid.tcl`` widens it by 0.4 um away from its partner of the other net and adds two copies beside it on a 3 um step, VDD to the north and east, VSS to the south and west, with the vias from M7 to M9 repeated over the new crossings. A copy that no via reaches is removed: the two west copies of the first VSS strap on M9 and the south one on M8, the north VDD copy on M8 and the two east copies of the last VDD strap on M9, which lie beyond the straps of the other layer. Because the deck allows M8 and M9 wires of at most 2 um, no wider strap is drawn. The LEF's ``VDD`` and ``VSS`` pins are the 1.6 um M9 straps that pdngen draws, 15 for each net, from y = 2.151 to 297.819 um. The straps east of x = 289.296 um start at y = 36 um, above the keep-out. The widened part and the copies are metal of the same net but are not pins.
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +119,12 @@ pdngen draws each M8 and M9 strap 1.6 um wide, and ``grid.tcl`` widens it by 0.4
      - the group of three 2 um straps
    * - ``VSS``
      - x from 6.76 to 8.36 um
-     - x from 0.36 to 8.36 um, then every 21.6 um
+     - the strap alone (x from 6.36 to 8.36 um), then x from 21.96 to 29.96 um and every 21.6 um to 302.76 to 310.76 um
    * - ``VDD``
      - x from 9.96 to 11.56 um
-     - x from 9.96 to 17.96 um, then every 21.6 um
+     - x from 9.96 to 17.96 um and every 21.6 um to 290.76 to 298.76 um, then the last strap alone (x from 312.36 to 314.36 um)
 
-The macro is fed at bumps on M9, each a 16 um pad over the three straps of its net. ``flow/samos_bps/bumps.py`` prints the bump points that sign-off feeds, nine for each bump, three along each of its straps and 6 um apart. Bumps whose pad would reach the keep-out are left out.
+The macro is fed at bumps on M9, each a 16 um pad over the three straps of its net. ``flow/samos_bps/bumps.py`` prints the bump points that sign-off feeds, nine for each bump, three along each of its straps and 6 um apart. Bumps whose pad would reach the keep-out are left out, and so are the bumps over the last VDD strap, which has no copies.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +134,9 @@ The macro is fed at bumps on M9, each a 16 um pad over the three straps of its n
      - rows, y of the middle point
      - columns
    * - ``VDD``
-     - 62
+     - 56
      - 20.385 to 279.585 um, every 43.2 um
-     - from x = 13.96 um every 43.2 um, and every 21.6 um in the row at y = 149.985 um over the spine
+     - from x = 13.96 um every 43.2 um to 273.16 um, and every 21.6 um to 294.76 um in the row at y = 149.985 um over the spine
    * - ``VSS``
      - 55
      - 41.985 to 257.985 um, every 43.2 um

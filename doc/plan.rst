@@ -555,7 +555,7 @@ Clock tree
 
 ``clk`` enters on the west edge at the spine. A trunk along the spine feeds the top's flops and the sixteen tile clock pins, which sit at the middle of each tile's pin edge. The tree is balanced against each tile's insertion delay as its Liberty view gives it, so that the top's registers and the tiles' registers see the same mean arrival. ``clk_cfg`` has a small tree in the west strip. Port budgets count from the mean clock arrival at the top's registers, so the registers on port paths are kept within 5% of the period of that mean.
 
-Clock skew is used on purpose in two places, both inside the top. The learned radii and the ring decision form a loop of two cycles, and the radius registers are clocked later than the decision registers, so that the update borrows time from the decision. The registers of the ring's constants (points, weight, offset, anchor flag) are clocked later than the ring decision, so that the 8:1 select of the constants borrows from the scaling stage after it. Neither touches a port register.
+Clock skew is used on purpose in two places, both inside the top. The learned radii and the ring decision form a loop of two cycles, and the radius registers are clocked later than the decision registers, so that the update borrows time from the decision. The tracker's clock gates and the register file's control gate hang from one buffer of their own, so that the clock paths at the two ends of each path in the loop part only below it. Below the root they would carry the slow corner's 5% derates on every stage down to the leaves, about 30 ps on each half of the loop. The registers of the ring's constants (points, weight, offset, anchor flag) are clocked later than the ring decision, so that the 8:1 select of the constants borrows from the scaling stage after it. Neither touches a port register.
 
 Power grid
 ----------
@@ -570,7 +570,7 @@ Every flop but the first two of each reset synchronizer is swapped for a muxed s
 Closure
 -------
 
-Each fix is made in the stage it belongs to, and the top is routed once. Placement builds the ``scan_en`` tree, repairs slew and load with the scan and test enables live, and repairs setup before legalization. The clock-tree stage balances the tiles' branch against the mean of the top's registers, clocks the ring constants and the learned radii later where the paths they launch can lend the time, upsizes the drivers of slow register clock pins, repairs setup and hold at both corners, and gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint. Global routing repairs again on its parasitics. One scripted ECO stage then works on the extracted layout of the routed top (``flow/samos_bps/eco.tcl``): it buffers the far half of each net with a pin within 20 ps of the slew limit, repairs setup by threshold swaps and sizing (5 ps margin) and hold by buffers (8 ps margin), and ``eco_route.tcl`` routes only the nets that it changed. No grid is drawn and no clock net is split or rerouted after routing. Nets that the ECO adds or changes are timed by their pins' load until the final extraction, which is why each step keeps a margin.
+Each fix is made in the stage it belongs to, and the top is routed once. Placement builds the ``scan_en`` tree, repairs slew and load with the scan and test enables live, and repairs setup before legalization. The clock-tree stage gives the tracker's clock gates their common buffer, balances the tiles' branch against the mean of the top's registers, clocks the ring constants and the learned radii later where the paths they launch can lend the time, splits leaves that the edits have spread, upsizes the drivers of slow register clock pins or buffers the registers below a slow clock gate, repairs setup and hold at both corners, and gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint. Global routing repairs again on its parasitics. One scripted ECO stage then works on the extracted layout of the routed top (``flow/samos_bps/eco.tcl``): it buffers the far half of each net with a pin within 20 ps of the slew limit, repairs setup by threshold swaps and sizing (5 ps margin) and hold by buffers (8 ps margin), and ``eco_route.tcl`` routes only the nets that it changed, with the nets of any cell that the router left without a pin access point routed anew in a further attempt. No grid is drawn and no clock net is split or rerouted after routing. Nets that the ECO adds or changes are timed by their pins' load until the final extraction, which is why each step keeps a margin.
 
 Verification
 ------------
