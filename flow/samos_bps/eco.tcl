@@ -17,6 +17,16 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_placed $::env(REPORTS_DIR)/5_2_eco_before.rpt
 
+# The global router follows every edit from here on. Without it, the
+# resizer's first threshold swap on this database stopped in the router's
+# database callback (a segmentation fault in addDirtyNet, top-landing-2).
+# The flow's layers: clocks on M6 and M7, signals from M2 to M7, with the
+# flow's 25% adjustment.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
 set instances_before [instance_state]
 set nets_before [net_state]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -130,11 +140,6 @@ utl::info FLW 992 "ECO: $changed cells new, moved or resized; wires of $destroye
 global_connect
 report_placed $::env(REPORTS_DIR)/5_2_eco_placed.rpt
 
-# global routes for the nets without wires, which are the new and the
-# changed ones, on the flow's layers: clocks on M6 and M7 (MIN_CLK_ROUTING_LAYER
-# up), signals from M2 to M7, with the flow's 25% adjustment
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# global routes of the new and changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
