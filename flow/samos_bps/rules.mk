@@ -187,11 +187,13 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	@for attempt in 1 2 3 4; do \
 	  if $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt run; then exit 0; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	    $(TOP_LOGS)/5_2_eco_route_$$attempt.log | tail -1); \
-	  test -n "$$pin" || { echo "error: ECO routing failed (attempt $$attempt) for a reason other than DRT-1231"; exit 1; }; \
-	  echo "ECO routing attempt $$attempt: no access point on $$pin; its cell's nets are routed anew"; \
-	  printf "%s\n" "$${pin%/*}" >> $(TOP_RESULTS)/eco_route_retry.txt; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(TOP_LOGS)/5_2_eco_route_$$attempt.log | sort -u); \
+	  test -n "$$pins" || { echo "error: ECO routing failed (attempt $$attempt) for a reason other than DRT-1231"; exit 1; }; \
+	  for pin in $$pins; do \
+	    echo "ECO routing attempt $$attempt: no access point on $$pin; its cell's nets are routed anew"; \
+	    printf "%s\n" "$${pin%/*}" >> $(TOP_RESULTS)/eco_route_retry.txt; \
+	  done; \
 	done; echo "error: ECO routing failed four times on DRT-1231"; exit 1
 	@$(call stage_done,$(TOP_ECO_CORES))
 
