@@ -59,29 +59,19 @@ foreach inst [$block getInsts] {
 utl::info FLW 998 "ECO: wires of $destroyed nets beside the changed cells removed."
 
 # A later pass can still rip up a wired net further away whose pin has no
-# access point (DRT-1231), as the scan enable of a register-file flop did in
-# top-landing-1. rules.mk then lists the cell in eco_route_retry.txt and
-# starts again, up to four attempts, and each attempt routes all the nets of
-# the listed cells anew.
-set retry_file $::env(RESULTS_DIR)/eco_route_retry.txt
-set retried 0
-if {[file exists $retry_file]} {
-  set handle [open $retry_file]
-  set names [split [string trim [read $handle]] "\n"]
-  close $handle
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 989 "ECO: $name from $retry_file is not in the database."
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr retried
-    }
+# access point (DRT-1231): the scan enable of a register-file flop in
+# top-landing-1, and a new pin in each of three attempts of top-landing-2
+# that rerouted the nets of the pins named before. rules.mk then runs this
+# script again with ECO_REROUTE_SIGNALS set, and every signal net is routed
+# anew on its global route. Clock nets keep their wires.
+if {[env_var_exists_and_non_empty ECO_REROUTE_SIGNALS]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  utl::info FLW 988 "ECO: wires of $retried nets of [llength $names] cells without pin access in an earlier attempt removed."
+  utl::info FLW 988 "ECO: wires of all $rerouted signal nets removed after an attempt without pin access."
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \

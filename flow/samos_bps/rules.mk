@@ -183,18 +183,13 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
-	rm -f $(TOP_RESULTS)/eco_route_retry.txt
-	@for attempt in 1 2 3 4; do \
-	  if $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt run; then exit 0; fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	    $(TOP_LOGS)/5_2_eco_route_$$attempt.log | sort -u); \
-	  test -n "$$pins" || { echo "error: ECO routing failed (attempt $$attempt) for a reason other than DRT-1231"; exit 1; }; \
-	  for pin in $$pins; do \
-	    echo "ECO routing attempt $$attempt: no access point on $$pin; its cell's nets are routed anew"; \
-	    printf "%s\n" "$${pin%/*}" >> $(TOP_RESULTS)/eco_route_retry.txt; \
-	  done; \
-	done; echo "error: ECO routing failed four times on DRT-1231"; exit 1
+	@if ! $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_route run; then \
+	  grep -q 'ERROR DRT-1231' $(TOP_LOGS)/5_2_eco_route.log || { echo "error: ECO routing failed for a reason other than DRT-1231"; exit 1; }; \
+	  echo "ECO routing stopped on a pin without access point; every signal net is routed anew"; \
+	  $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	    ECO_REROUTE_SIGNALS=1 RUN_LOG_NAME_STEM=5_2_eco_reroute run; \
+	fi
 	@$(call stage_done,$(TOP_ECO_CORES))
 
 # fill, extraction and the final report, the GDS with the tiles' layout
