@@ -156,18 +156,18 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
      - run
    * - tile
      - 0.5%
-     - VDD 0.20%, VSS 0.16%
-     - ``tile-route-1``
+     - VDD 0.21%, VSS 0.16%
+     - ``tile-route-2``
    * - top
      - 2.0%
-     - ``ir_drop_pct`` of ``drop/VDD`` and ``drop/VSS``
-     - the top's next whole sign-off run, the first on the grid of ``grid.tcl``
+     - VDD 1.68%, VSS 1.73%
+     - ``top-landing-2``
    * - sum
      - 2.5%
-     - the sum of the two levels, from ``make CHECK_STAGE=final check-power``
-     - the same run
+     - VDD 1.89%, VSS 1.89%
+     - the two runs
 
-The last top figure, VDD 2.10% in ``top-closure-1``, was read on a grid of 6 um straps drawn after routing, which the deck does not allow and which has been replaced.
+The top's drop builds up on M1 in the spine between x = 107 and 130 um, under the symbol delay line and the tiles' clock branch, and under the tiles farthest from a bump of their rail.
 
 Power
 -----
@@ -215,12 +215,12 @@ Clocks
      - 27 ps and 10 ps
      - asynchronous to ``clk``
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (52.1 ps in ``top-closure-1``). The insertion delay from the ``clk`` pin to the top's registers is the figure ``clock_latency_ns`` of the top's next whole sign-off run. Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (62.8 ps on 13 pins in ``top-landing-2``, which is open). The mean insertion delay from the ``clk`` pin to the top's registers is 530.1 ps at SS, 389.4 ps at TT and 309.6 ps at FF (``clock_latency_ns`` and the mean arrivals of ``top-landing-2``). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 22.6 ps in ``top-closure-1``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 31.0 ps at SS in ``top-landing-2``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1

@@ -186,3 +186,27 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 55,938 placed, 43,223 synthesized
      - 7,488 of top cells
      - top-landing.rst
+   * - ``tile-route-2b``
+     - tile
+     - 67234f3
+     - whole sign-off again on the rewritten GDS, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 18,535 placed
+     - 2,552
+     - tile-route-2.rst
+   * - ``top-landing-2``
+     - top
+     - de864e9 to cf3c4b7, RTL of a913b55
+     - GDS of the routed database before the ECO, whole sign-off; the ECO's routing stopped on DRT-1231
+     - -11.2
+     - -53.8
+     - -1.0
+     - 0
+     - 0 judged
+     - 56,176 placed, 43,223 synthesized
+     - 7,531 of top cells
+     - top-landing-2.rst

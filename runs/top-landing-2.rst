@@ -1,0 +1,112 @@
+Top: one clock branch for the tracker's loop
+============================================
+
+Run ``top-landing-2`` rebuilt the top from placement on the RTL of a913b55 and the tile views of ``tile-route-2``, with the flow of de864e9 from placement to detailed routing and of 7930775 and 3721c82 for the ECO. It keeps the structure of ``top-landing-1`` and changes what that run's sign-off showed to be the cause of each miss.
+
+Setup in the radius tracker's loop
+----------------------------------
+
+The loop missed by 38.5 ps at SS in ``top-landing-1``. The two ends of each of its paths hung from leaves of the tree that part just below the root, so the 5% derates of the slow corner counted on about 340 ps of clock path at each end, and the reconvergence credit stopped at ``clkbuf_0_clk``:
+
+.. code-block:: text
+
+   0.5771 ^ u_regfile/track_shift[1]$_SDFF_PP0_/CLK               launch, late
+   1.3766 ^ u_ring_track/g_radius[0].radius[19]$_SDFF_PP0_/CLK    capture, early, one period on
+   0.0260   clock reconvergence pessimism
+  -0.0385   slack (VIOLATED)
+
+The clock-tree stage now hangs the tracker's clock gates and the register file's control gate, which clocks ``track_shift``, 12 gates in all, from one buffer at their centre (``common_branch`` in ``clock_tree.tcl``) before the decision gate moves up one stage as before. The clock-tree stage's own figures before its repair:
+
+.. code-block:: text
+
+   top-landing-1  [INFO FLW-0982] Clock tree: u_ring_track/g_radius* slack -56.5 ps into, -58.9 ps out
+   top-landing-2  [INFO FLW-0982] Clock tree: u_ring_track/g_radius* slack -17.5 ps into, -47.3 ps out
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, setup at SS
+     - ``top-landing-1``
+     - ``top-landing-2``
+   * - clock tree, after repair
+     - -36.0 ps
+     - +0.3 ps
+   * - global route, after repair
+     - -55.8 ps (TNS -3,191.5)
+     - -19.6 ps (TNS -425.1)
+   * - detailed route, extracted
+     - -38.5 ps (80 endpoints)
+     - -11.2 ps (24 endpoints)
+   * - ECO repair, on the extracted layout
+     - -18.1 ps
+     - +5.0 ps
+
+After detailed routing the worst path is no longer in the tracker but from the minimum tree's tile mask (``u_min_tree/g_mask[21].last_tile_reg``) into the column compare (``column_held``), -11.2 ps, with the tracker's decision half at -5.9 ps. Hold after routing read +3.5 ps at SS and -2.5 ps at FF in the flow (-1.0 ps at FF in sign-off, on five register-file scan inputs).
+
+Slew
+----
+
+The resizer now keeps a quarter of the 320 ps limit in hand (``SLEW_MARGIN`` 25, was 10), because the broadcast nets read 26% over their placed estimate once routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slew over 320 ps
+     - ``top-landing-1``
+     - ``top-landing-2``, routed
+   * - SS
+     - 42 pins, worst 364.4 ps (``u_broadcast``)
+     - 0 pins, worst 290.3 ps
+   * - TT
+     - 15 pins
+     - 0 pins, worst 289.4 ps
+   * - FF
+     - 40 pins, worst 337.8 ps (register file)
+     - 0 pins, worst 303.4 ps
+
+Register clock-pin slew
+-----------------------
+
+In ``top-landing-1`` a BUFx24 drove 13 registers over 58 by 22 um, a leaf that the edits after the first split had spread again, and the drivers that clock gates are were never upsized. The clock-tree stage now splits leaves wider than 45 um once more before it upsizes, and buffers the registers below a clock gate whose pins are slow. 92 leaves were split again and 113 drivers resized or buffered in each of the two passes. The worst pin went from 76.9 to 62.8 ps at TT against 60, on 13 pins (14 before). It is ``u_ring_track/history[17]``, on the count gate's leaf, a BUFx16f driving 15 registers over 15.8 by 37.8 um in the placed tree (53.0 ps estimated at TT): the registers were spread after the split by the hold repair's 4,697 buffers and the legalization that followed. No clock net is edited after routing, so this stays open until the clock-tree stage splits again after its last repair.
+
+Grid and IR drop
+----------------
+
+The 2,000 VSS pins cut off in ``top-landing-1`` were an effect of the floating strap copies: the grid check had started from the westmost VSS copy on M9 (x 0.36 to 2.36 um), which no via reaches, and read every other VSS shape as cut off. ``grid.tcl`` removes the six copies without a via (9c8f38f). In this run the grid check finds both nets in one piece, and the static drop is within the top's 2.0%:
+
+.. code-block:: text
+
+   drop/VDD 1.682 % (at most 2), 11.8 mV at g_tile[14].u_tile (291.769, 108)
+   drop/VSS 1.7331 % (at most 2), 12.1 mV at clock_delay_252 (107.001, 150.12)
+
+The drop builds up on M1 in the spine between x 107 and 130 um, under the symbol delay line and the tiles' clock branch (1.67% on VDD and 1.73% on VSS there, against a mean of 0.59% over the spine), and under the tiles farthest from a bump of their rail (g_tile[14] on VDD, g_tile[3] and g_tile[15] on VSS, 1.68 to 1.70%). The west strip reaches 1.50%.
+
+ECO
+---
+
+The first attempt stopped in its setup repair with a segmentation fault in the global router's database callback (``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), on the first threshold swap. The router was not set up in that session, so ``eco.tcl`` now starts it in incremental mode before any edit and ends it after legalization. The repair then read:
+
+.. code-block:: text
+
+   slow     setup WNS      5.0 ps  TNS        0.0 ps  hold WNS     19.5 ps
+   fast     setup WNS    311.1 ps  TNS        0.0 ps  hold WNS      8.0 ps
+   [INFO RSZ-0051] Resized 16 instances: 6 up, 0 up match, 0 down, 10 VT
+   [INFO RSZ-0032] Inserted 77 hold buffers.
+
+Its detailed routing rerouted the wires of 6,233 nets beside the 114 new, moved or resized cells. Each attempt stopped after its second pass (about 8,300 and then 1,700 violations, 27 minutes at 14 threads) on pins without access point, on nets that had kept their wires and that a later pass ripped up:
+
+.. code-block:: text
+
+   attempt 1  [ERROR DRT-1231] Pin u_symbol_delay/g_stage\[13\].g_ring.ring_reg\[1\]$_DFF_P_/SE does not have access point
+              [ERROR DRT-1231] Pin u_symbol_delay/g_stage\[30\].sample_reg\[20\]$_DFF_P_/D does not have access point
+   attempt 2  [ERROR DRT-1231] Pin u_symbol_delay/g_stage\[13\].g_ring.ring_reg\[1\]$_DFF_P_/SE does not have access point
+   attempt 3  [ERROR DRT-1231] Pin u_regfile/g_profile\[0\].symmetry_word\[2\]$_DFF_P_/SE does not have access point
+
+The second attempt had routed anew only the nets of the last pin named (the rule took one pin from the log, 3721c82 takes all), and the third, with both, stopped on a new pin. Routing the nets of each named pin again does not converge here, so the fourth attempt was stopped, and ``eco_route.tcl`` now routes every signal net anew on its global route after one such stop, keeping the clock nets' wires (cf3c4b7). That route (47,435 signal nets) was started by hand on this run's ECO database with the rule's setting, and its result is not in this record.
+
+The whole sign-off run below is therefore of the routed database before the ECO. Its final stage (fill, extraction, report and GDS) ran with the flow's own steps in a copy of the build folder (8 minutes), and the run read it through a copy of ``signoff/samos_bps.toml`` that names that folder's ``6_final.odb`` and ``6_final.gds``.
+
+Wall times
+----------
+
+At 4 threads, and 14 for global routing, detailed routing and the ECO: placement 6.2 minutes, clock tree 16.6, global routing with its repair 29.3, detailed routing 65.9 (14,317 violations after the first pass, 0 after the last).
