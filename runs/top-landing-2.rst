@@ -102,7 +102,7 @@ Its detailed routing rerouted the wires of 6,233 nets beside the 114 new, moved 
    attempt 2  [ERROR DRT-1231] Pin u_symbol_delay/g_stage\[13\].g_ring.ring_reg\[1\]$_DFF_P_/SE does not have access point
    attempt 3  [ERROR DRT-1231] Pin u_regfile/g_profile\[0\].symmetry_word\[2\]$_DFF_P_/SE does not have access point
 
-The second attempt had routed anew only the nets of the last pin named (the rule took one pin from the log, 3721c82 takes all), and the third, with both, stopped on a new pin. Routing the nets of each named pin again does not converge here, so the fourth attempt was stopped, and ``eco_route.tcl`` now routes every signal net anew on its global route after one such stop, keeping the clock nets' wires (cf3c4b7). That route (47,435 signal nets) was started by hand on this run's ECO database with the rule's setting, and its result is not in this record.
+The second attempt had routed anew only the nets of the last pin named (the rule took one pin from the log, 3721c82 takes all), and the third, with both, stopped on a new pin. Routing the nets of each named pin again does not converge here, so the fourth attempt was stopped, and ``eco_route.tcl`` now routes every signal net anew on its global route after one such stop, keeping the clock nets' wires (cf3c4b7). That route (47,435 signal nets) was started by hand on this run's ECO database with the rule's setting, and was stopped 54 minutes in, in its second pass (9,699 violations at 60%), to leave the machine to the sign-off run, so its result is not known.
 
 The whole sign-off run below is therefore of the routed database before the ECO. Its final stage (fill, extraction, report and GDS) ran with the flow's own steps in a copy of the build folder (8 minutes), and the run read it through a copy of ``signoff/samos_bps.toml`` that names that folder's ``6_final.odb`` and ``6_final.gds``.
 

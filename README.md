@@ -75,7 +75,7 @@ The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the t
 
 Figures are from the whole sign-off run of `top-landing-2`, on its routed database before the ECO, unless a line says otherwise.
 
-- Setup at SS misses by 11.2 ps on 10 endpoints, from the minimum tree's tile mask into the column compare, with the radius tracker's loop next at -5.9 ps; hold misses by 1.0 ps at FF on five register-file scan inputs. The ECO's repair on the extracted layout read +5.0 ps and +8.0 ps, but its detailed routing stopped on a pin without access point (DRT-1231) in each of three attempts, each on a new pin after the nets of the pins named before were rerouted. `eco_route.tcl` now routes every signal net anew after such a stop; that route was started on this run's ECO and is not in these figures.
+- Setup at SS misses by 11.2 ps on 10 endpoints, from the minimum tree's tile mask into the column compare, with the radius tracker's loop next at -5.9 ps; hold misses by 1.0 ps at FF on five register-file scan inputs. The ECO's repair on the extracted layout read +5.0 ps and +8.0 ps, but its detailed routing stopped on a pin without access point (DRT-1231) in each of three attempts, each on a new pin after the nets of the pins named before were rerouted. `eco_route.tcl` now routes every signal net anew after such a stop; that route was started on this run's ECO and stopped in its second pass for time, so it is untried to the end.
 - Register clock-pin slew 62.8 ps at TT against 60 on 13 pins (worst `u_ring_track/history[17]`, 76.9 ps in `top-landing-1`), on a leaf that the hold repair spread again after the clock-tree stage's last split.
 - The final stage of `top-landing-2` ran in a copy of the build folder on the routed database before the ECO, so `make` reruns the ECO and final stages of the top.
 - `make signoff` has not been run once from an empty build folder; the stage times above add to about five hours.
