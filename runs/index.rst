@@ -206,7 +206,7 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - -53.8
      - -1.0
      - 0
-     - 0 judged
+     - 0
      - 56,176 placed, 43,223 synthesized
      - 7,531 of top cells
      - top-landing-2.rst

@@ -6,7 +6,7 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 The picture shows run `top-landing-2`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
-**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top was rebuilt from placement with one clock branch for the radius tracker's gates, a slew margin of a quarter, a second split of the clock leaves and an ECO whose router follows its edits (`top-landing-2`, flow of de864e9 to 3721c82 on the RTL of a913b55). Its ECO repaired setup to +5.0 ps and hold to +8.0 ps in the flow, but the ECO's detailed routing stopped twice on pins without access point (DRT-1231), so the whole sign-off run below is of the routed database before the ECO, finished by the flow's final stage in a copy of the build folder. That run gives SIGNOFF FAIL. The grid is in one piece and its static drop within 2.0% on each rail, slew is within 320 ps on every pin at every corner, and the levels check reads the tile's repeated run. Setup misses by 11.2 ps at SS on 10 endpoints (the minimum tree's column compare, then the tracker's loop at -5.9 ps), hold by 1.0 ps at FF on five scan inputs, and the register clock-pin slew reads 62.8 ps at TT against 60 on 13 pins; each is in `signoff/pending` with its figure. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
+**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top was rebuilt from placement with one clock branch for the radius tracker's gates, a slew margin of a quarter, a second split of the clock leaves and an ECO whose router follows its edits (`top-landing-2`, flow of de864e9 to 3721c82 on the RTL of a913b55). Its ECO repaired setup to +5.0 ps and hold to +8.0 ps in the flow, but the ECO's detailed routing stopped twice on pins without access point (DRT-1231), so the whole sign-off run below is of the routed database before the ECO, finished by the flow's final stage in a copy of the build folder. That run gives SIGNOFF FAIL with 23 checks passed, DRC and LVS among them. The grid is in one piece and its static drop within 2.0% on each rail, slew is within 320 ps on every pin at every corner, and the levels check reads the tile's repeated run. Setup misses by 11.2 ps at SS on 10 endpoints (the minimum tree's column compare, then the tracker's loop at -5.9 ps), hold by 1.0 ps at FF on five scan inputs, and the register clock-pin slew reads 62.8 ps at TT against 60 on 13 pins; each is in `signoff/pending` with its figure. The record check fails too, because `runs/signoff.csv` keeps the top figures of `top-landing-1`. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The picture shows run `top-landing-2`, drawn by `flow/samos_bps/picture.py` (the
 | clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) | `top-landing-1` |
 | SLVT share | at most 32% of cells | 5.6% of both levels' cells (top 2,612 of 56,023) | `top-landing-1` |
 
-Runs are listed in `runs/index.rst`, with a record of each. The tile's figures come from the flow of 67234f3 (`tile-route-2`); the top's from the flow of fa8b1ff on the RTL of a913b55 (`top-landing-1`), finished by hand as its record says, with the power figures from `make CHECK_STAGE=final check-power` on the two whole sign-off runs.
+Runs are listed in `runs/index.rst`, with a record of each. The tile's figures come from the flow of 67234f3 (`tile-route-2`); the top's from the flow of de864e9 to cf3c4b7 on the RTL of a913b55 (`top-landing-2`), on its routed database before the ECO as its record says. The power figures are still those of `make CHECK_STAGE=final check-power` on `top-landing-1`, because the power check and `make handoff` read the final database from the flow's own folder, and `top-landing-2` finished in a copy of it.
 
 ## Using the repository
 
