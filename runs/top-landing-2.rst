@@ -67,7 +67,7 @@ The resizer now keeps a quarter of the 320 ps limit in hand (``SLEW_MARGIN`` 25,
 Register clock-pin slew
 -----------------------
 
-In ``top-landing-1`` a BUFx24 drove 13 registers over 58 by 22 um, a leaf that the edits after the first split had spread again, and the drivers that clock gates are were never upsized. The clock-tree stage now splits leaves wider than 45 um once more before it upsizes, and buffers the registers below a clock gate whose pins are slow. 92 leaves were split again and 113 drivers resized or buffered in each of the two passes. The worst pin went from 76.9 to 62.8 ps at TT against 60, on 13 pins (14 before). It is ``u_ring_track/history[17]``, on the count gate's leaf, a BUFx16f driving 15 registers over 15.8 by 37.8 um in the placed tree (53.0 ps estimated at TT): the registers were spread after the split by the hold repair's 4,697 buffers and the legalization that followed. No clock net is edited after routing, so this stays open until the clock-tree stage splits again after its last repair.
+In ``top-landing-1`` a BUFx24 drove 13 registers over 58 by 22 um, a leaf that the edits after the first split had spread again, and the drivers that clock gates are were never upsized. The clock-tree stage now splits leaves wider than 45 um once more before it upsizes, and buffers the registers below a clock gate whose pins are slow. 92 leaves were split again and 113 drivers resized or buffered in each of the two passes. The worst pin went from 76.9 to 62.8 ps at TT against 60, on 13 pins (14 before). It is ``u_ring_track/history[17]``, on the count gate's leaf, a BUFx16f driving 15 registers over 15.8 by 37.8 um in the placed tree (53.0 ps estimated at TT): the registers were spread after the split by the hold repair's 4,697 buffers and the legalization that followed. No clock net is edited after routing, so this stays open. Two probes of the clock-tree stage alone, on this run's placement in a scratch folder with a modified copy of ``cts.tcl``, did not cure it: the second split at 38 um instead of 45 split 199 leaves instead of 92 and left the same pin at 53.0 ps (estimated, TT), and a further split and upsizing after the last repair split no leaf, upsized two drivers and read 51.5 ps. By its registers' span that leaf is not wider than 45 um; the slew comes from the distance to its driver and its load, with the driver one size below the largest. Neither probe was committed. The next step is to clone such a driver at the centre of its farther sinks when it is already the largest buffer or still slow after upsizing.
 
 Grid and IR drop
 ----------------
