@@ -61,9 +61,9 @@ utl::info FLW 998 "ECO: wires of $destroyed nets beside the changed cells remove
 # A later pass can still rip up a wired net further away whose pin has no
 # access point (DRT-1231): the scan enable of a register-file flop in
 # top-landing-1, and a new pin in each of three attempts of top-landing-2
-# that rerouted the nets of the pins named before. rules.mk then runs this
-# script again with ECO_REROUTE_SIGNALS set, and every signal net is routed
-# anew on its global route. Clock nets keep their wires.
+# that rerouted the nets of the pins named before. With ECO_REROUTE_SIGNALS
+# set, as rules.mk does, every signal net is routed anew on its global route.
+# Clock nets keep their wires.
 if {[env_var_exists_and_non_empty ECO_REROUTE_SIGNALS]} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -71,7 +71,7 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_SIGNALS]} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  utl::info FLW 988 "ECO: wires of all $rerouted signal nets removed after an attempt without pin access."
+  utl::info FLW 988 "ECO: wires of all $rerouted signal nets removed."
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \

@@ -176,20 +176,18 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_
 
 # the last violations on the extracted layout of the routed top: extraction
 # in a session of its own (eco_extract.tcl), the repair (eco.tcl), then the
-# detailed routing of the nets that it changed (eco_route.tcl)
+# detailed routing (eco_route.tcl). Every routing of only the changed nets
+# and their neighbours stopped in its third pass on a pin without access
+# point (DRT-1231), four times in two runs, after about 40 minutes each, so
+# every signal net is routed anew on its global route at once.
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	rm -f $(TOP_STAMPS)/eco-* $(TOP_STAMPS)/final-* $(TOP_STAMPS)/picture-*
 	@$(stage_start)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
-	@if ! $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_route run; then \
-	  grep -q 'ERROR DRT-1231' $(TOP_LOGS)/5_2_eco_route.log || { echo "error: ECO routing failed for a reason other than DRT-1231"; exit 1; }; \
-	  echo "ECO routing stopped on a pin without access point; every signal net is routed anew"; \
-	  $(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
-	    ECO_REROUTE_SIGNALS=1 RUN_LOG_NAME_STEM=5_2_eco_reroute run; \
-	fi
+	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	  ECO_REROUTE_SIGNALS=1 RUN_LOG_NAME_STEM=5_2_eco_route run
 	@$(call stage_done,$(TOP_ECO_CORES))
 
 # fill, extraction and the final report, the GDS with the tiles' layout
