@@ -172,23 +172,33 @@ The top's drop builds up on M1 in the spine between x = 107 and 130 um, under th
 Power
 -----
 
+Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (``power-final``, on the databases of ``top-landing-2`` after its ECO):
+
 .. list-table::
    :header-rows: 1
 
-   * - case, standard-cell power at TT with the testbench's activity
-     - figure
-     - run
+   * - case
+     - top
+     - sixteen tiles
+     - macro
+     - against full load
    * - full load, every tile at one symbol per cycle
-     - 110.1 mW
-     - ``top-closure-1`` (sign-off ``power_mw``)
-   * - idle, against full load
+     - 24.4 mW
+     - 143.8 mW
+     - 168.2 mW
+     - 100%
+   * - idle, clocks running
+     - 2.7 mW
+     - 2.5 mW
+     - 5.2 mW
      - 3.1% (limit 15%)
-     - ``top-closure-1``
-   * - 16APSK at half rate on eight tiles, against full load
-     - 30.3% (limit 45%)
-     - ``top-closure-1``
+   * - 16APSK at half rate on eight tiles
+     - 13.9 mW
+     - 37.4 mW
+     - 51.2 mW
+     - 30.5% (limit 45%)
 
-These figures are of the design before the landing stage of the tile minima. The hand-off's power report gives them for the databases that it hands over.
+The IR drop above is read at the full-load figure. The hand-off's power report (``make handoff``) gives the same figures for the databases that it hands over.
 
 Clocks
 ------
@@ -215,12 +225,12 @@ Clocks
      - 27 ps and 10 ps
      - asynchronous to ``clk``
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (62.8 ps on 13 pins in ``top-landing-2``, which is open). The mean insertion delay from the ``clk`` pin to the top's registers is 530.1 ps at SS, 389.4 ps at TT and 309.6 ps at FF (``clock_latency_ns`` and the mean arrivals of ``top-landing-2``). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (57.5 ps at worst in ``top-landing-2`` after its ECO). The mean insertion delay from the ``clk`` pin to the top's registers is 530.5 ps at SS, 389.7 ps at TT and 309.9 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 31.0 ps at SS in ``top-landing-2``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 30.7 ps at SS in ``top-landing-2`` after its ECO). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1

@@ -210,3 +210,27 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 56,176 placed, 43,223 synthesized
      - 7,531 of top cells
      - top-landing-2.rst
+   * - ``top-landing-2``, ECO
+     - top
+     - 735f644 for the ECO stage, the rest as above
+     - GDS after the ECO with every signal net routed anew, whole sign-off with ``--record``
+     - -3.4
+     - -8.6
+     - +6.0
+     - 0
+     - 0
+     - 56,360 placed
+     - 7,542 of top cells
+     - top-landing-2.rst
+   * - ``power-final``
+     - both
+     - 735f644
+     - power at TT on the final netlists of ``top-landing-2`` after its ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 352,920 of both levels
+     - -
+     - power-final.rst

@@ -102,14 +102,59 @@ Its detailed routing rerouted the wires of 6,233 nets beside the 114 new, moved 
    attempt 2  [ERROR DRT-1231] Pin u_symbol_delay/g_stage\[13\].g_ring.ring_reg\[1\]$_DFF_P_/SE does not have access point
    attempt 3  [ERROR DRT-1231] Pin u_regfile/g_profile\[0\].symmetry_word\[2\]$_DFF_P_/SE does not have access point
 
-The second attempt had routed anew only the nets of the last pin named (the rule took one pin from the log, 3721c82 takes all), and the third, with both, stopped on a new pin. Routing the nets of each named pin again does not converge here, so the fourth attempt was stopped, and ``eco_route.tcl`` now routes every signal net anew on its global route after one such stop, keeping the clock nets' wires (cf3c4b7). That route (47,435 signal nets) was started by hand on this run's ECO database with the rule's setting, and was stopped 54 minutes in, in its second pass (9,699 violations at 60%), to leave the machine to the sign-off run, so its result is not known.
+The second attempt had routed anew only the nets of the last pin named (the rule took one pin from the log, 3721c82 takes all), and the third, with both, stopped on a new pin. Routing the nets of each named pin again does not converge here, so the fourth attempt was stopped. Since every partial routing of this top's ECO stopped so, four of four in two runs and about 40 minutes each, the ECO stage now routes every signal net anew on its global route at once and keeps the clock nets' wires (735f644). The ECO was then run again by ``make final-top`` on the same routed database, with the same repair (+5.0 ps and +8.0 ps, 16 cells resized and 77 hold buffers):
 
-The whole sign-off run below is therefore of the routed database before the ECO. Its final stage (fill, extraction, report and GDS) ran with the flow's own steps in a copy of the build folder (8 minutes), and the run read it through a copy of ``signoff/samos_bps.toml`` that names that folder's ``6_final.odb`` and ``6_final.gds``.
+.. code-block:: text
 
-Sign-off
---------
+   [INFO FLW-0988] ECO: wires of all 47435 signal nets removed.
+   [INFO DRT-0199]   Number of violations = 15855.
+   [INFO DRT-0199]   Number of violations = 2404.
+   [INFO DRT-0199]   Number of violations = 1897.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 15:25:04, elapsed time = 01:18:52, memory = 20323.20 (MB), peak = 24613.16 (MB)
 
-The whole run on the routed database before the ECO read:
+The route converged in 79 minutes at 14 threads, partly beside another run's clock tree and global routing, and the whole ECO stage took 82 minutes. Routed anew, the tracker's loop lost 8.4 ps against the repair's estimate, and the flow's final report read:
+
+.. code-block:: text
+
+   slow     setup WNS     -3.4 ps  TNS       -8.6 ps  hold WNS     19.4 ps
+   fast     setup WNS    302.1 ps  TNS        0.0 ps  hold WNS      6.0 ps
+   -3.4  27  u_ring_track/g_radius[4].radius[12]$_SDFF_PP0_/QN  ->  u_ring_track/offset[10]$_DFF_P_/D
+
+The register clock-pin slew of the final database is 57.5 ps at TT at ``u_ring_track/history[17]`` (62.8 ps before the ECO). The clock nets kept their wires, so the difference lies in the signal wires around them, which the reroute laid anew; it was not traced further.
+
+Sign-off after the ECO
+----------------------
+
+The whole run with ``--record`` on the final database of ``make final-top`` (commit 735f644 for the ECO stage) took 29 minutes at 12 jobs, beside the clock tree and global routing of the next run, nearly all of it in DRC. It read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003429 ns (at least 0), u_ring_track/g_radius[4].radius[12]$_SDFF_PP0_/QN to u_ring_track/offset[10]$_DFF_P_/D; 4 of 16158 endpoints miss, by 0.008596 ns in all
+   fail pending/*: nothing fails under the pending row samos_bps:clocks: remove the row
+   fail pending/*: nothing fails under the pending row samos_bps:record: remove the row
+   SIGNOFF FAIL samos_bps (not signed off): 27 passed; failed: clocks, record; open: slack
+
+Hold passes at every corner and mode (+6.0 ps at FF, +19.4 ps at SS), and the register clock-pin slew (57.5 ps at TT) and port-register spread (30.7 ps against 44.4) pass, so the clocks check failed only on its pending row, as did the record check once this run had written ``runs/signoff.csv``. Both rows came out of ``signoff/pending``, which leaves the setup miss of the tracker's loop as the one open item of the top. DRC (0 violations on 198 of 990 windows), LVS, IR drop (1.74%), electrical, equivalence, the RTL match, gate-level simulation, mutants, levels, goals and the size check passed. The run was not repeated after the rows were removed.
+
+The project's own checks on the final databases (``make CHECK_STAGE=final check-scripts``) passed the scan shift (17 chains), the four-state run and the power check (``power-final``), and flat timing read the sign-off's setup miss again:
+
+.. code-block:: text
+
+   flat func SS setup: WNS -3.4 ps, TNS -8.6 ps (limit 0) FAIL (propagated clocks)
+   flat func SS setup into the tiles: worst slack 122.1 ps (limit 0) PASS
+   flat func SS setup out of the tiles: worst slack 463.6 ps (limit 0) PASS
+   flat func FF hold: WNS 0.0 ps, TNS 0.0 ps (limit 0) PASS (propagated clocks)
+   flat func FF hold into the tiles: worst slack 52.2 ps (limit 0) PASS
+   flat func FF hold out of the tiles: worst slack 14.6 ps (limit 0) PASS
+
+Hold at FF passes in flat timing with nothing to spare (2e-14 s). The path does not cross the tile boundary, and the top's own paths read +6.0 ps in sign-off, so it presumably lies inside a tile, whose own sign-off also reads +6.0 ps. The path was not read. ``make handoff`` wrote the views of both levels from these databases.
+
+Sign-off before the ECO
+-----------------------
+
+The earlier whole run, on the routed database before the ECO, finished by the flow's final stage in a copy of the build folder and read through a copy of ``signoff/samos_bps.toml`` that named it, gave:
 
 .. code-block:: text
 
@@ -134,4 +179,4 @@ Flat timing across the hierarchy (``make CHECK_STAGE=final check-flat-timing`` o
 Wall times
 ----------
 
-At 4 threads, and 14 for global routing, detailed routing and the ECO: placement 6.2 minutes, clock tree 16.6, global routing with its repair 29.3, detailed routing 65.9 (14,317 violations after the first pass, 0 after the last).
+At 4 threads, and 14 for global routing, detailed routing and the ECO: placement 6.2 minutes, clock tree 16.6, global routing with its repair 29.3, detailed routing 65.9 (14,317 violations after the first pass, 0 after the last), the ECO stage 82.3 (its routing 78.9, partly beside another run) and the final stage 6.4.

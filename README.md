@@ -4,30 +4,30 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows run `top-landing-2`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
+The picture shows run `top-landing-2` after its ECO, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
-**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top was rebuilt from placement with one clock branch for the radius tracker's gates, a slew margin of a quarter, a second split of the clock leaves and an ECO whose router follows its edits (`top-landing-2`, flow of de864e9 to 3721c82 on the RTL of a913b55). Its ECO repaired setup to +5.0 ps and hold to +8.0 ps in the flow, but the ECO's detailed routing stopped twice on pins without access point (DRT-1231), so the whole sign-off run below is of the routed database before the ECO, finished by the flow's final stage in a copy of the build folder. That run gives SIGNOFF FAIL with 23 checks passed, DRC and LVS among them. The grid is in one piece and its static drop within 2.0% on each rail, slew is within 320 ps on every pin at every corner, and the levels check reads the tile's repeated run. Setup misses by 11.2 ps at SS on 10 endpoints (the minimum tree's column compare, then the tracker's loop at -5.9 ps), hold by 1.0 ps at FF on five scan inputs, and the register clock-pin slew reads 62.8 ps at TT against 60 on 13 pins; each is in `signoff/pending` with its figure. The record check fails too, because `runs/signoff.csv` keeps the top figures of `top-landing-1`. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
+**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; it was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.9 ps, hold at FF +6.0 ps, routed, signoff | `tile-route-2` |
-| main clock, top | the same | setup -11.2 ps at SS (10 endpoints, the minimum tree's column compare; the tracker's loop -5.9 ps), hold -1.0 ps at FF on five scan inputs, signoff on the routed database before the ECO (after the ECO's repair the flow read +5.0 ps and +8.0 ps) | `top-landing-2` |
+| main clock, top | the same | setup -3.4 ps at SS (4 endpoints, the radius tracker's loop), hold at FF +6.0 ps, routed after the ECO, signoff | `top-landing-2` |
 | latency | at most 56 cycles | 49 cycles | bench `workload` |
 | throughput | one symbol per cycle | 1000 symbols per kcycle | bench `workload` |
 | tile size | planned 22,000 cells | 18,535 placed cells at 10 test angles | `tile-route-2` |
-| top size | planned 40,000 synthesized cells of its own | 43,223 cells at synthesis (limit 80,100), 56,176 placed and routed | `top-landing-2` |
+| top size | planned 40,000 synthesized cells of its own | 43,223 cells at synthesis (limit 80,100), 56,360 placed and routed | `top-landing-2` |
 | clock-pin slew, tile | at most 60 ps at TT | 31.9 ps | `tile-route-2` |
 | static IR drop, tile | 0.5% per rail | VDD 0.21%, VSS 0.16% | `tile-route-2` |
-| clock-pin slew, top | at most 60 ps at TT | 62.8 ps, 13 of 7,627 pins over | `top-landing-2` |
-| static IR drop, top | 2.0% per rail | VDD 1.68%, VSS 1.73% | `top-landing-2` |
-| idle power | at most 15% of full load | 3.1% (final netlists, extracted parasitics, TT, activity on 100% of pins) | `top-landing-1` |
-| 16APSK half rate on 8 tiles | at most 45% of full load | 30.5% (full load 168.4 mW) | `top-landing-1` |
-| clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) | `top-landing-1` |
-| SLVT share | at most 32% of cells | 5.6% of both levels' cells (top 2,612 of 56,023) | `top-landing-1` |
+| clock-pin slew, top | at most 60 ps at TT | 57.5 ps | `top-landing-2` |
+| static IR drop, top | 2.0% per rail | VDD 1.68%, VSS 1.74% | `top-landing-2` |
+| idle power | at most 15% of full load | 3.1% (final netlists, extracted parasitics, TT, activity on 100% of pins) | `power-final` |
+| 16APSK half rate on 8 tiles | at most 45% of full load | 30.5% (full load 168.2 mW) | `power-final` |
+| clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) | `power-final` |
+| SLVT share | at most 32% of cells | 5.5% of both levels' cells (top 2,262 of 56,360) | `power-final` |
 
-Runs are listed in `runs/index.rst`, with a record of each. The tile's figures come from the flow of 67234f3 (`tile-route-2`); the top's from the flow of de864e9 to cf3c4b7 on the RTL of a913b55 (`top-landing-2`), on its routed database before the ECO as its record says. The power figures are still those of `make CHECK_STAGE=final check-power` on `top-landing-1`, because the power check and `make handoff` read the final database from the flow's own folder, and `top-landing-2` finished in a copy of it.
+Runs are listed in `runs/index.rst`, with a record of each. The tile's figures come from the flow of 67234f3 (`tile-route-2`); the top's from `top-landing-2` after its ECO, as its record says. The power figures are those of `make CHECK_STAGE=final check-power` on both levels' final databases (`power-final`).
 
 ## Using the repository
 
@@ -39,23 +39,38 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make place-tile`, `make place-top` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make views-tile` | the tile from synthesis to GDS and its Liberty views at SS, TT and FF, each in a session of its own corner |
 | `make final-top` | the top from synthesis through one detailed route, the ECO stage on its extracted layout (`eco_extract.tcl`, `eco.tcl`, `eco_route.tcl`), fill, extraction and GDS |
-| `make handoff` | the hand-off views of both levels and the power report in `build/handoff/` (listed below) |
+| `make handoff` | the hand-off views of both levels and the power report in `build/handoff/` (listed under Hand-off views) |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at each level (the tile's beside the top's flow), the hand-off views and the project's own checks (scan shift, four-state, power ratios, flat timing); each stage appends its wall time and thread count to `times.txt` in its level's stamp folder |
 | `python3 -m model.tracking` | the hold share and slip rate of the unwrap across Es/N0 (run `model-tracking`) |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the model |
 
 `build/` holds every result. It can be a link to a folder elsewhere.
 
+## Hand-off views
+
+`make handoff` writes the views from the final databases into `build/handoff/`, with a README of its own that names the source of each file and a SHA256SUMS list. None of them is committed.
+
+| view | path under `build/handoff/` |
+|---|---|
+| tile GDS, LEF, netlist | `bps_tile/bps_tile.gds`, `bps_tile/bps_tile.lef`, `bps_tile/bps_tile.v` |
+| tile SPEF (one extraction rule set serves SS, TT and FF) | `bps_tile/bps_tile.spef` |
+| tile Liberty at SS, TT and FF, each from the routed tile in a session of its own corner | `bps_tile/bps_tile_SS.lib`, `bps_tile/bps_tile_TT.lib`, `bps_tile/bps_tile_FF.lib` |
+| tile SDC of each mode | `bps_tile/bps_tile_func.sdc`, `bps_tile/bps_tile_shift.sdc` |
+| top GDS (tiles merged), LEF, netlist | `samos_bps/samos_bps.gds`, `samos_bps/samos_bps.lef`, `samos_bps/samos_bps.v` |
+| top SPEF | `samos_bps/samos_bps.spef` |
+| top SDC of each mode | `samos_bps/samos_bps_func.sdc`, `samos_bps/samos_bps_shift.sdc` |
+| power report | `power/power_ratios.txt` |
+
 ## Wall time
 
-Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The latest stage times, from `tile-route-2` and `top-landing-2` on this machine (15 cores, 48 GB), in minutes:
+Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The latest stage times, from `tile-route-2` and `top-landing-2` (its ECO and final stages by `make final-top` on 735f644, the ECO's routing partly beside another run) on this machine (15 cores, 48 GB), in minutes:
 
 | level | synthesis | floorplan | placement | clock tree | global route | detailed route | ECO | final, views |
 |---|---|---|---|---|---|---|---|---|
 | tile, 4 threads and 8 for routing | 0.7 | 1.0 | 2.4 | 2.0 | 2.4 | 26.1 | - | 1.9, views 4.1 |
-| top, 4 threads and 14 for routing | 1.7 | 1.1 | 6.2 | 16.6 | 29.3 | 65.9 | see `runs/top-landing-2.rst` | 8, in a copy of the build folder |
+| top, 4 threads and 14 for routing and the ECO | 1.7 | 1.1 | 6.2 | 16.6 | 29.3 | 65.9 | 82.3 | 6.4 |
 
-The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the top's flow. No single `make signoff` from an empty build folder has been timed end to end; the stages above were run in separate make calls. Continuous integration (`.ci/run`, `make -j3 test`) took 19.0 minutes on a clean clone of 7102a49, at low priority beside the top's global routing.
+The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the top's flow; the top's took 29 minutes at 12 jobs, nearly all of it in DRC, and the project's own checks on the final databases 35 minutes, mostly the power check (15 minutes) and flat timing (8). No single `make signoff` from an empty build folder has been timed end to end; the stages above were run in separate make calls. Continuous integration (`.ci/run`, `make -j3 test`) took 19.0 minutes on a clean clone of 7102a49, at low priority beside the top's global routing.
 
 ## Layout of the repository
 
@@ -73,11 +88,10 @@ The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the t
 
 ## Open items
 
-Figures are from the whole sign-off run of `top-landing-2`, on its routed database before the ECO, unless a line says otherwise.
+Figures are from the whole sign-off run of `top-landing-2` after its ECO, unless a line says otherwise.
 
-- Setup at SS misses by 11.2 ps on 10 endpoints, from the minimum tree's tile mask into the column compare, with the radius tracker's loop next at -5.9 ps; hold misses by 1.0 ps at FF on five register-file scan inputs. The ECO's repair on the extracted layout read +5.0 ps and +8.0 ps, but its detailed routing stopped on a pin without access point (DRT-1231) in each of three attempts, each on a new pin after the nets of the pins named before were rerouted. `eco_route.tcl` now routes every signal net anew after such a stop; that route was started on this run's ECO and stopped in its second pass for time, so it is untried to the end.
-- Register clock-pin slew 62.8 ps at TT against 60 on 13 pins (worst `u_ring_track/history[17]`, 76.9 ps in `top-landing-1`), on a leaf that the hold repair spread again after the clock-tree stage's last split.
-- The final stage of `top-landing-2` ran in a copy of the build folder on the routed database before the ECO, so `make` reruns the ECO and final stages of the top.
+- Setup at SS misses by 3.4 ps on 4 endpoints (8.6 ps in all), from the learned radii to the ring offsets in the radius tracker's loop (`u_ring_track/g_radius[4].radius[12]` to `u_ring_track/offset[10]`). The ECO's repair on the extracted layout read +5.0 ps, and routing every signal net anew took 8.4 ps of it. The ECO's setup margin is now 12 ps (in a run under way when this was written, not yet landed).
+- Flat timing reads the same setup miss, and passes hold at FF with 0.0 ps to spare on a path that does not cross the tile boundary (sign-off reads +6.0 ps at each level alone); the path was not read.
 - `make signoff` has not been run once from an empty build folder; the stage times above add to about five hours.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
