@@ -570,7 +570,7 @@ Every flop but the first two of each reset synchronizer is swapped for a muxed s
 Closure
 -------
 
-Each fix is made in the stage it belongs to, and the top is routed once. Placement builds the ``scan_en`` tree, repairs slew and load with the scan and test enables live, and repairs setup before legalization. The clock-tree stage gives the tracker's clock gates their common buffer, balances the tiles' branch against the mean of the top's registers, clocks the ring constants and the learned radii later where the paths they launch can lend the time, splits leaves that the edits have spread, upsizes the drivers of slow register clock pins or buffers the registers below a slow clock gate, repairs setup and hold at both corners, and gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint. Global routing repairs again on its parasitics. One scripted ECO stage then works on the extracted layout of the routed top (``flow/samos_bps/eco.tcl``): it buffers the far half of each net with a pin within 20 ps of the slew limit, repairs setup by threshold swaps and sizing (5 ps margin) and hold by buffers (8 ps margin), and ``eco_route.tcl`` routes only the nets that it changed, with the nets of any cell that the router left without a pin access point routed anew in a further attempt. No grid is drawn and no clock net is split or rerouted after routing. Nets that the ECO adds or changes are timed by their pins' load until the final extraction, which is why each step keeps a margin.
+Each fix is made in the stage it belongs to, and the top is routed once. Placement builds the ``scan_en`` tree, repairs slew and load with the scan and test enables live, and repairs setup before legalization. The clock-tree stage gives the tracker's clock gates their common buffer, balances the tiles' branch against the mean of the top's registers, clocks the ring constants and the learned radii later where the paths they launch can lend the time, splits leaves that the edits have spread, upsizes the drivers of slow register clock pins or buffers the registers below a slow clock gate, repairs setup and hold at both corners, and gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint. Global routing repairs again on its parasitics. One scripted ECO stage then works on the extracted layout of the routed top (``flow/samos_bps/eco.tcl``): it buffers the far half of each net with a pin within 20 ps of the slew limit, repairs setup by threshold swaps and sizing (5 ps margin) and hold by buffers (8 ps margin), and ``eco_route.tcl`` routes every signal net anew on its global route and keeps the clock nets' wires, because every routing of only the changed nets and their neighbours stopped on a pin without access point (DRT-1231). No grid is drawn and no clock net is split or rerouted after routing. Nets that the ECO adds or changes are timed by their pins' load until the final extraction, which is why each step keeps a margin.
 
 Verification
 ------------
