@@ -222,6 +222,18 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 56,360 placed
      - 7,542 of top cells
      - top-landing-2.rst
+   * - ``top-landing-3``
+     - top
+     - 9af9f5d and 8f02e50 on 735f644, placement of ``top-landing-2``
+     - GDS after the ECO, flow reports only; its changes taken back out
+     - -4.2
+     - -7.7
+     - +7.0
+     - 0
+     - 0
+     - 56,303 placed after the ECO's repair
+     - 7,550 of top cells
+     - top-landing-3.rst
    * - ``power-final``
      - both
      - 735f644

@@ -12,11 +12,7 @@ set ::clock_tree_edits 0
 # tile branch
 # A balanced tree of its own along the spine, from the clock port: a root
 # by the port, a repeater, a splitter between the middle columns, one buffer
-# for each half, one under each column and one in the spine below each
-# tile's clock pin. With one buffer for a column's four tiles, the lower
-# outer tiles of the two east columns, 37 um west of the others, read 100
-# and 133 ps of slew at their clock pins and arrived 25 to 35 ps after the
-# other tiles (top-landing-2).
+# for each half and one under each column for its four tiles.
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
   lassign [plan::tile_place $geometry [expr {4 * $column + 1}]] x
@@ -32,14 +28,8 @@ foreach half {0 1} {
   set half_x [expr {([lindex $column_x [expr {2 * $half}]] + [lindex $column_x [expr {2 * $half + 1}]]) / 2}]
   set half_pins {}
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set tile_buffers {}
-    foreach row {0 1 2 3} {
-      set pin [[dict get [plan::tiles] [expr {4 * $column + $row}]] findITerm clk]
-      lassign [pin_point $pin] x
-      set buffer [buffer_pins tile_clock BUFx12_ASAP7_75t_L $x [um $spine_y] [list $pin]]
-      lappend tile_buffers [$buffer findITerm A]
-    }
-    lappend half_pins [buffer_pins tile_clock BUFx12_ASAP7_75t_L [um [lindex $column_x $column]] [um $spine_y] $tile_buffers]
+    set column_pins [lmap row {0 1 2 3} { [dict get [plan::tiles] [expr {4 * $column + $row}]] findITerm clk }]
+    lappend half_pins [buffer_pins tile_clock BUFx12_ASAP7_75t_L [um [lindex $column_x $column]] [um $spine_y] $column_pins]
   }
   buffer_pins tile_clock BUFx12_ASAP7_75t_L [um $half_x] [um $spine_y] \
     [lmap buffer $half_pins { $buffer findITerm A }]
@@ -70,41 +60,6 @@ foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
 }
-
-# leaf buffers to the centre of their registers
-# The delay chains and splits take registers off a leaf after the tree
-# builder placed its buffer, so a leaf can be left with a compact group of
-# registers far from its driver: a BUFx16f 49 um from 15 registers within 2
-# by 7 um read 62.8 ps at their clock pins, routed at TT (top-landing-2).
-# Buffers that drive only register clock pins and lie more than 15 um from
-# their centre move to it.
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || ![llength $sinks] || [llength [register_clock_pins $net]] != [llength $sinks]} continue
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set points [lmap pin $sinks { pin_point $pin }]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  lassign [pin_point $driver] x0 y0
-  if {abs($x - $x0) + abs($y - $y0) <= [um 15]} continue
-  set box [$inst getBBox]
-  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  incr moved
-}
-utl::info FLW 968 "Clock tree: $moved leaf buffers moved to the centre of their registers."
-detailed_placement
-estimate_parasitics -placement
 
 # radius tracker's branch
 # Each half of the tracker's loop (radius registers to the ring decision,

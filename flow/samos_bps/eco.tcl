@@ -128,10 +128,7 @@ foreach pass {1 2} {
 # Without global routes of the wired nets, the resizer can't weigh a
 # buffer's removal or a new buffer tree (RSZ-0074 with the global router's
 # grid, a crash without it), so setup takes only threshold swaps and sizing.
-# The full reroute that follows took 8.4 ps from the tracker's loop
-# (+5.0 ps repaired, -3.4 ps routed in top-landing-2), so the margin lies
-# above that.
-repair_timing -setup -setup_margin 12 -sequence "vt_swap,sizeup"
+repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup"
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
 report_placed $::env(REPORTS_DIR)/5_2_eco_repaired.rpt
