@@ -6,7 +6,7 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 The picture shows run `top-landing-2` after its ECO, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
-**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; it was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
+**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. A further run from the clock-tree stage (`top-landing-3`) balanced the tiles' clock pins within 18 ps but ended at -4.2 ps with a slower clock leaf, so its changes were taken back out and `make` rebuilds `top-landing-2`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; it was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
 
 ## Targets and results
 
@@ -90,8 +90,9 @@ The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the t
 
 Figures are from the whole sign-off run of `top-landing-2` after its ECO, unless a line says otherwise.
 
-- Setup at SS misses by 3.4 ps on 4 endpoints (8.6 ps in all), from the learned radii to the ring offsets in the radius tracker's loop (`u_ring_track/g_radius[4].radius[12]` to `u_ring_track/offset[10]`). The ECO's repair on the extracted layout read +5.0 ps, and routing every signal net anew took 8.4 ps of it. The ECO's setup margin is now 12 ps (in a run under way when this was written, not yet landed).
+- Setup at SS misses by 3.4 ps on 4 endpoints (8.6 ps in all), from the learned radii to the ring offsets in the radius tracker's loop (`u_ring_track/g_radius[4].radius[12]` to `u_ring_track/offset[10]`). The ECO's repair on the extracted layout read +5.0 ps, and routing every signal net anew took 8.4 ps of it. `top-landing-3` raised the ECO's setup margin to 12 ps; its repair reached +7.1 ps, the reroute took 11.3 ps and it ended at -4.2 ps, so the change was taken back out. This loop has now missed in three runs with different fixes (-38.5, -3.4 and -4.2 ps), and its two halves both lie within a few picoseconds of the period at SS, so neither can lend the other time.
 - Flat timing reads the same setup miss, and passes hold at FF with 0.0 ps to spare on a path that does not cross the tile boundary (sign-off reads +6.0 ps at each level alone); the path was not read.
 - `make signoff` has not been run once from an empty build folder; the stage times above add to about five hours.
+- Some clock leaves route far slower than the clock-tree stage estimates them: in `top-landing-3` a register-file leaf estimated under 40 ps read 81.6 ps after detailed routing, with its driver at the centre of its registers. `top-landing-2`, whose figures stand, reads 57.5 ps at worst, 2.5 ps inside the limit, so the margin of the clock-pin slew rests on the routing of a few leaves.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
