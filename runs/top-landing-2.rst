@@ -136,7 +136,14 @@ The whole run with ``--record`` on the final database of ``make final-top`` (com
    fail pending/*: nothing fails under the pending row samos_bps:record: remove the row
    SIGNOFF FAIL samos_bps (not signed off): 27 passed; failed: clocks, record; open: slack
 
-Hold passes at every corner and mode (+6.0 ps at FF, +19.4 ps at SS), and the register clock-pin slew (57.5 ps at TT) and port-register spread (30.7 ps against 44.4) pass, so the clocks check failed only on its pending row, as did the record check once this run had written ``runs/signoff.csv``. Both rows came out of ``signoff/pending``, which leaves the setup miss of the tracker's loop as the one open item of the top. DRC (0 violations on 198 of 990 windows), LVS, IR drop (1.74%), electrical, equivalence, the RTL match, gate-level simulation, mutants, levels, goals and the size check passed. The run was not repeated after the rows were removed.
+Hold passes at every corner and mode (+6.0 ps at FF, +19.4 ps at SS), and the register clock-pin slew (57.5 ps at TT) and port-register spread (30.7 ps against 44.4) pass, so the clocks check failed only on its pending row, as did the record check once this run had written ``runs/signoff.csv``. Both rows came out of ``signoff/pending``, which leaves the setup miss of the tracker's loop as the one open item of the top. DRC (0 violations on 198 of 990 windows), LVS, IR drop (1.74%), electrical, equivalence, the RTL match, gate-level simulation, mutants, levels, goals and the size check passed. After the rows were removed, a run of the slack, clocks and record checks alone (``--only``, on the same database) read:
+
+.. code-block:: text
+
+   PASS  record       4 of 4 items passed, 0 s
+   SIGNOFF PARTIAL samos_bps (not signed off): 2 passed; open: slack
+
+The whole run was not repeated.
 
 The project's own checks on the final databases (``make CHECK_STAGE=final check-scripts``) passed the scan shift (17 chains), the four-state run and the power check (``power-final``), and flat timing read the sign-off's setup miss again:
 
