@@ -6,7 +6,7 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 The picture shows run `top-landing-2` after its ECO, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
-**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. A further run from the clock-tree stage (`top-landing-3`) balanced the tiles' clock pins within 18 ps but ended at -4.2 ps with a slower clock leaf, so its changes were taken back out and `make` rebuilds `top-landing-2`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; a run of the slack, clocks and record checks alone then passed clocks and record with slack open, and the whole run was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
+**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; a run of the slack, clocks and record checks alone then passed clocks and record with slack open, and the whole run was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. A further run from the clock-tree stage (`top-landing-3`) balanced the tiles' clock pins within 18 ps but ended at -4.2 ps with a slower clock leaf, so its changes were taken back out and `make` rebuilds `top-landing-2`. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
 
 ## Targets and results
 
