@@ -226,16 +226,25 @@ include $(ROOT)/flow/handoff.mk
 # Every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks on the final databases. The top's flow
 # starts once the tile's views exist and runs beside the tile's whole
-# sign-off run; the top's run comes last, because its levels check reads the
-# tile's. The top's flow reads the tile's views when make starts, so it runs
-# in a make of its own.
-.PHONY: signoff signoff-tile signoff-top flow-top
+# sign-off run; the top's run comes after it, because its levels check reads
+# the tile's. The top's flow reads the tile's views when make starts, so it
+# runs in a make of its own. The own checks that read only the flow's
+# netlists (scan shift, four-state, clock gates and every bad case) run
+# beside the top's sign-off run; flat timing reads that run's parasitics and
+# runs beside the hand-off, whose power part is the power check, so that
+# check runs once. Together they are check-scripts and check-scripts-cases.
+.PHONY: signoff signoff-tile signoff-top flow-top signoff-checks-flow signoff-checks-parasitics
 signoff:
 	$(MAKE) --no-print-directory -C $(ROOT) views-tile picture-tile
 	$(MAKE) --no-print-directory -C $(ROOT) -j2 signoff-tile flow-top
-	$(MAKE) --no-print-directory -C $(ROOT) signoff-top
-	$(MAKE) --no-print-directory -C $(ROOT) handoff
-	$(MAKE) --no-print-directory -C $(ROOT) CHECK_STAGE=final check-scripts check-scripts-cases
+	$(MAKE) --no-print-directory -C $(ROOT) -j2 signoff-top signoff-checks-flow
+	$(MAKE) --no-print-directory -C $(ROOT) -j2 handoff signoff-checks-parasitics
+
+signoff-checks-flow:
+	$(MAKE) --no-print-directory -C $(ROOT) CHECK_STAGE=final check-scan check-four-state check-gates check-scripts-cases
+
+signoff-checks-parasitics:
+	$(MAKE) --no-print-directory -C $(ROOT) CHECK_STAGE=final check-flat-timing
 
 signoff-tile:
 	cd $(ROOT) && signoff run signoff/bps_tile.toml -j 4 --out build/signoff/bps_tile
