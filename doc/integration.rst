@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). The macro is not signed off: the views are written from the best routed databases, and the open items stand in the README's list of open items and in ``signoff/pending``.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.0, at commit 5d3828a. The macro is not signed off: the views are written from the best routed databases, which ``make signoff`` rebuilt from an empty build folder in run ``release-1.0``, and the open items stand in the README's list of open items and in ``signoff/pending``.
 
 Outline
 -------

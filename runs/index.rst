@@ -246,3 +246,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 352,920 of both levels
      - -
      - power-final.rst
+   * - ``release-1.0``
+     - both
+     - 5d3828a
+     - GDS of both levels from an empty build folder by ``make signoff``, whole sign-off at each level, own checks and hand-off
+     - -3.4 (tile +14.9)
+     - -8.6 (tile 0)
+     - +6.0 (tile +6.0)
+     - 0
+     - 0
+     - 56,360 placed at the top, 18,535 in each tile
+     - 7,542 of top cells, 2,552 in each tile
+     - release-1.0.rst

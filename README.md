@@ -4,30 +4,34 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows run `top-landing-2` after its ECO, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from that run's GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
-
-**Status: not signed off, and release 1.0 has not been made.** The tile gives SIGNOFF PASS (28 checks) on its rebuild with the cells spread over the core (`tile-route-2`, repeated on its rewritten GDS as `tile-route-2b`). The top (`top-landing-2`: flow of de864e9 to cf3c4b7 from placement to detailed routing and 735f644 for the ECO stage, RTL of a913b55) was routed once, repaired on its extracted layout and routed anew in its ECO stage, which now lays every signal net again because each partial routing stopped on pins without access point (DRT-1231). Its whole sign-off run with `--record` passes 27 checks, DRC, LVS, IR drop, electrical, hold, clocks and mutants among them, and misses setup at SS by 3.4 ps on 4 endpoints in the radius tracker's loop, which is the one open item of the top in `signoff/pending`. That run failed two further checks only on pending rows that no longer had anything under them, which were then removed; a run of the slack, clocks and record checks alone then passed clocks and record with slack open, and the whole run was not repeated. Flat timing across the hierarchy reads the same -3.4 ps. A further run from the clock-tree stage (`top-landing-3`) balanced the tiles' clock pins within 18 ps but ended at -4.2 ps with a slower clock leaf, so its changes were taken back out and `make` rebuilds `top-landing-2`. `make signoff` from an empty build folder has not been run end to end, so no release run exists.
+The picture shows the top of release 1.0, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from the GDS of `top-landing-2` after its ECO, whose layout the release run rebuilt unchanged. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.9 ps, hold at FF +6.0 ps, routed, signoff | `tile-route-2` |
-| main clock, top | the same | setup -3.4 ps at SS (4 endpoints, the radius tracker's loop), hold at FF +6.0 ps, routed after the ECO, signoff | `top-landing-2` |
-| latency | at most 56 cycles | 49 cycles | bench `workload` |
-| throughput | one symbol per cycle | 1000 symbols per kcycle | bench `workload` |
-| tile size | planned 22,000 cells | 18,535 placed cells at 10 test angles | `tile-route-2` |
-| top size | planned 40,000 synthesized cells of its own | 43,223 cells at synthesis (limit 80,100), 56,360 placed and routed | `top-landing-2` |
-| clock-pin slew, tile | at most 60 ps at TT | 31.9 ps | `tile-route-2` |
-| static IR drop, tile | 0.5% per rail | VDD 0.21%, VSS 0.16% | `tile-route-2` |
-| clock-pin slew, top | at most 60 ps at TT | 57.5 ps | `top-landing-2` |
-| static IR drop, top | 2.0% per rail | VDD 1.68%, VSS 1.74% | `top-landing-2` |
-| idle power | at most 15% of full load | 3.1% (final netlists, extracted parasitics, TT, activity on 100% of pins) | `power-final` |
-| 16APSK half rate on 8 tiles | at most 45% of full load | 30.5% (full load 168.2 mW) | `power-final` |
-| clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) | `power-final` |
-| SLVT share | at most 32% of cells | 5.5% of both levels' cells (top 2,262 of 56,360) | `power-final` |
+Every figure comes from run `release-1.0`: one `make signoff` on a clean clone of commit 5d3828a with an empty build folder, 261.6 minutes on this machine (15 cores, 48 GB). It rebuilt the layouts of `tile-route-2` and of `top-landing-2` after its ECO byte for byte (DEF and netlist of each level), so their records give the causes behind these figures.
 
-Runs are listed in `runs/index.rst`, with a record of each. The tile's figures come from the flow of 67234f3 (`tile-route-2`); the top's from `top-landing-2` after its ECO, as its record says. The power figures are those of `make CHECK_STAGE=final check-power` on both levels' final databases (`power-final`).
+| target | specification | measured |
+|---|---|---|
+| main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.9 ps, hold at FF +6.0 ps |
+| main clock, top | the same | setup -3.4 ps at SS (4 endpoints, the radius tracker's loop), hold at FF +6.0 ps |
+| flat timing across the hierarchy | setup and hold at zero or better | setup -3.4 ps at SS on the same paths, hold at FF +0.02 ps |
+| latency | at most 56 cycles | 49 cycles (bench `workload`) |
+| throughput | one symbol per cycle | 1000 symbols per kcycle (bench `workload`) |
+| tile size | planned 22,000 cells | 18,535 placed cells at 10 test angles |
+| top size | planned 40,000 synthesized cells of its own | 43,223 cells at synthesis (limit 80,100), 56,360 placed and routed |
+| clock-pin slew, tile | at most 60 ps at TT | 31.9 ps |
+| clock-pin slew, top | at most 60 ps at TT | 57.5 ps |
+| static IR drop, tile | 0.5% per rail | VDD 0.21%, VSS 0.16% |
+| static IR drop, top | 2.0% per rail | VDD 1.68%, VSS 1.74% |
+| idle power | at most 15% of full load | 3.1% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
+| 16APSK half rate on 8 tiles | at most 45% of full load | 30.5% (full load 168.2 mW) |
+| clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) |
+| SLVT share | at most 32% of cells | 5.5% of both levels' cells (top 2,262 of 56,360) |
+| `make signoff` from an empty build folder | within 5.5 hours | 4 h 22 min |
+
+## Status
+
+This is release 1.0, at commit 5d3828a, with the RTL frozen at commit a913b55, and it is not signed off. The tile gives SIGNOFF PASS (28 checks). The top gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, IR drop, electrical, hold, clocks, levels and mutants among them, and setup at SS misses by 3.4 ps on 4 endpoints in the radius tracker's loop. That loop has missed in three runs with different fixes (-38.5, -3.4 and -4.2 ps) and stays open in `signoff/pending` with its best figure. Flat timing across the hierarchy reads the same miss and fails for it. The scan shift, four-state, power and clock-gate checks pass, and each check rejects its bad case. `make handoff` wrote both levels' views and the power report from the release run's databases. The run record is `runs/release-1.0.rst`, and `runs/index.rst` lists every run.
 
 ## Using the repository
 
@@ -63,14 +67,14 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 ## Wall time
 
-Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The latest stage times, from `tile-route-2` and `top-landing-2` (its ECO and final stages by `make final-top` on 735f644, the ECO's routing partly beside another run) on this machine (15 cores, 48 GB), in minutes:
+Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.0` on this machine (15 cores, 48 GB, nothing else running), in minutes:
 
 | level | synthesis | floorplan | placement | clock tree | global route | detailed route | ECO | final, views |
 |---|---|---|---|---|---|---|---|---|
-| tile, 4 threads and 8 for routing | 0.7 | 1.0 | 2.4 | 2.0 | 2.4 | 26.1 | - | 1.9, views 4.1 |
-| top, 4 threads and 14 for routing and the ECO | 1.7 | 1.1 | 6.2 | 16.6 | 29.3 | 65.9 | 82.3 | 6.4 |
+| tile, 4 threads and 8 for routing | 0.7 | 1.0 | 2.3 | 1.5 | 2.4 | 26.0 | - | 1.8, views 3.4 |
+| top, 4 threads and 14 for routing and the ECO | 1.6 | 0.9 | 4.2 | 12.6 | 21.8 | 57.9 | 72.7 | 7.1 |
 
-The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the top's flow; the top's took 29 minutes at 12 jobs, nearly all of it in DRC, and the project's own checks on the final databases 35 minutes, mostly the power check (15 minutes) and flat timing (8). No single `make signoff` from an empty build folder has been timed end to end; the stages above were run in separate make calls. Continuous integration (`.ci/run`, `make -j3 test`) took 19.0 minutes on a clean clone of 7102a49, at low priority beside the top's global routing.
+The tile reached its views after 39 minutes and the top's flow took 179 minutes after that. The tile's whole sign-off run (11.3 minutes at 4 jobs) ran beside the top's flow, and the top's (21.4 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 22 minutes, with flat timing (8.6 minutes) beside it. `make signoff` took 261.6 minutes from start to end. Continuous integration (`.ci/run`, `make -j3 test`) took 17.5 minutes on a clean clone of 82fff50 on an idle machine.
 
 ## Layout of the repository
 
@@ -88,11 +92,10 @@ The tile's whole sign-off run took 13.8 minutes at 4 cores and runs beside the t
 
 ## Open items
 
-Figures are from the whole sign-off run of `top-landing-2` after its ECO, unless a line says otherwise.
+Figures are from `release-1.0` unless a line says otherwise.
 
 - Setup at SS misses by 3.4 ps on 4 endpoints (8.6 ps in all), from the learned radii to the ring offsets in the radius tracker's loop (`u_ring_track/g_radius[4].radius[12]` to `u_ring_track/offset[10]`). The ECO's repair on the extracted layout read +5.0 ps, and routing every signal net anew took 8.4 ps of it. `top-landing-3` raised the ECO's setup margin to 12 ps; its repair reached +7.1 ps, the reroute took 11.3 ps and it ended at -4.2 ps, so the change was taken back out. This loop has now missed in three runs with different fixes (-38.5, -3.4 and -4.2 ps), and its two halves both lie within a few picoseconds of the period at SS, so neither can lend the other time.
-- Flat timing reads the same setup miss, and passes hold at FF with 0.0 ps to spare on a path that does not cross the tile boundary (sign-off reads +6.0 ps at each level alone); the path was not read.
-- `make signoff` has not been run once from an empty build folder; the stage times above add to about five hours.
-- Some clock leaves route far slower than the clock-tree stage estimates them: in `top-landing-3` a register-file leaf estimated under 40 ps read 81.6 ps after detailed routing, with its driver at the centre of its registers. `top-landing-2`, whose figures stand, reads 57.5 ps at worst, 2.5 ps inside the limit, so the margin of the clock-pin slew rests on the routing of a few leaves.
+- Flat timing reads the same setup miss. Hold at FF passes there by only 0.02 ps, inside tile 11 on the scan stitch into stage gate 1's reset register, which `func` still times. Its launch and capture branches part at the tile's clock pin, so the top's wire to that pin is derated both ways without reconvergence credit, about 6 ps against the tile's own +6.0 ps (`runs/release-1.0.rst`). No fix has been made.
+- Some clock leaves route far slower than the clock-tree stage estimates them: in `top-landing-3` a register-file leaf estimated under 40 ps read 81.6 ps after detailed routing, with its driver at the centre of its registers. The release reads 57.5 ps at worst, 2.5 ps inside the limit, so the margin of the clock-pin slew rests on the routing of a few leaves.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
