@@ -96,6 +96,7 @@ Figures are from `release-1.0` unless a line says otherwise.
 
 - Setup at SS misses by 3.4 ps on 4 endpoints (8.6 ps in all), from the learned radii to the ring offsets in the radius tracker's loop (`u_ring_track/g_radius[4].radius[12]` to `u_ring_track/offset[10]`). The ECO's repair on the extracted layout read +5.0 ps, and routing every signal net anew took 8.4 ps of it. `top-landing-3` raised the ECO's setup margin to 12 ps; its repair reached +7.1 ps, the reroute took 11.3 ps and it ended at -4.2 ps, so the change was taken back out. This loop has now missed in three runs with different fixes (-38.5, -3.4 and -4.2 ps), and its two halves both lie within a few picoseconds of the period at SS, so neither can lend the other time.
 - Flat timing reads the same setup miss. Hold at FF passes there by only 0.02 ps, inside tile 11 on the scan stitch into stage gate 1's reset register, which `func` still times. Its launch and capture branches part at the tile's clock pin, so the top's wire to that pin is derated both ways without reconvergence credit, about 6 ps against the tile's own +6.0 ps (`runs/release-1.0.rst`). No fix has been made.
+- The ECO stage routes every signal net anew on its global route and keeps only the clock nets' wires, in place of routing only the nets that it changes. Each partial routing of this top's ECO stopped on pins without access point (DRT-1231), four of four in two runs, also with the nets of every named pin routed again (`top-landing-2`). The full reroute converged in 69 minutes at 14 threads in the release run, and it costs the tracker's loop 8.4 ps against the repair's estimate.
 - Some clock leaves route far slower than the clock-tree stage estimates them: in `top-landing-3` a register-file leaf estimated under 40 ps read 81.6 ps after detailed routing, with its driver at the centre of its registers. The release reads 57.5 ps at worst, 2.5 ps inside the limit, so the margin of the clock-pin slew rests on the routing of a few leaves.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
