@@ -134,14 +134,14 @@ proc centre {pins} {
 # wire models of the clock tree
 # The estimator gives the clock model only to clock nets that drive no
 # register clock pin (a tile's clock pin counts as one), the same nets that
-# the global router keeps on M6 and M7 and that carry the wide rule
-# (cts.tcl). The rule's triple width divides the resistance of M6
-# (horizontal) and M7 (vertical) as the platform's setRC.tcl gives them by
-# three, and their capacitance is kept, as the global router's own estimate
-# does.
+# the global router keeps on M6 and M7 and that carry the spaced rule
+# (cts.tcl). They are modelled with the resistance and capacitance of M6
+# (horizontal) and M7 (vertical) as the platform's setRC.tcl gives them.
+# The extraction of the routed top gave the same resistance within 1% on
+# both layers and up to 30% less capacitance.
 proc trunk_wires {} {
-  set_wire_rc -clock -h_resistance [expr {0.0118619 / 3}] -h_capacitance 0.176146 \
-    -v_resistance [expr {0.0125311 / 3}] -v_capacitance 0.147030
+  set_wire_rc -clock -h_resistance 0.0118619 -h_capacitance 0.176146 \
+    -v_resistance 0.0125311 -v_capacitance 0.147030
 }
 
 # Leaves take the signal model. For the leaves' own checks it becomes the

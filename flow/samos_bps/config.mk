@@ -73,7 +73,7 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 
 # routing
 # Clock nets that drive no register, the trunk along the spine and its
-# branches, are routed on M6 and M7 at triple width and double spacing (cts.tcl).
+# branches, are routed on M6 and M7 at double spacing (cts.tcl).
 # Leaves keep the default rule on the lower layers.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -81,7 +81,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # cts
 # The tree is built from the flops' own flavour. Its wires above the leaves
-# are estimated on M6 and M7 at triple width, the rule that cts.tcl gives
+# are estimated on M6 and M7 with the spaced rule that cts.tcl gives
 # them in place of the builder's own, and its leaves are clustered to at
 # most 12 registers within 30 um, so that they meet the clock-pin slew on
 # the default rule. The tiles are left out of it (pre_cts.tcl) and get a

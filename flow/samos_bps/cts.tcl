@@ -226,12 +226,13 @@ global_connect
 estimate_parasitics -placement
 
 # routing rule above the leaves
-# Every net of the tree that drives no register clock pin gets a wide rule
-# on M6 and M7, where the global router keeps these nets, and the leaves
-# keep the default rule. The width is three times the minimum, since the
-# kit forbids M6 and M7 wires at an even multiple of it (M6.W.3, M7.W.3),
-# and the spacing twice the minimum.
-create_ndr -name clock_double -width {M6:M7 *3} -spacing {M6:M7 *2}
+# Every net of the tree that drives no register clock pin gets twice the
+# minimum spacing on M6 and M7, where the global router keeps these nets,
+# and the leaves keep the default rule. The rule keeps the minimum width:
+# the extraction gives a wider wire the resistance of a minimum one, while
+# the estimator divides it by the width, so a triple-width trunk read about
+# half its routed resistance before routing (top-landing-4).
+create_ndr -name clock_spaced -spacing {M6:M7 *2}
 set trunk 0
 set leaves 0
 foreach net [clock_tree_nets] {
@@ -242,10 +243,10 @@ foreach net [clock_tree_nets] {
     continue
   }
   $net setSigType CLOCK
-  assign_ndr -ndr clock_double -net [$net getName]
+  assign_ndr -ndr clock_spaced -net [$net getName]
   incr trunk
 }
-utl::info FLW 986 "Clock tree: $trunk nets above the leaves take the wide rule, $leaves leaves keep the default."
+utl::info FLW 986 "Clock tree: $trunk nets above the leaves take the spaced rule, $leaves leaves keep the default."
 
 # the radius tracker's paths
 utl::info FLW 987 [format "Clock tree: u_ring_track setup slack %.1f ps into its registers, %.1f ps out." \

@@ -39,6 +39,46 @@ proc serpentine {flops band} {
   return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 2 }]
 }
 
+# The clock gate that drives a register's clock pin, or the clock net of an
+# ungated one. The tree is not built yet, so no buffer sits between them.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] } {
+      return [[$driver getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Scan flops in chain order, grouped by clock gate. The registers of each
+# gate are walked in a serpentine, and the groups follow each other in the
+# serpentine order of their centres. A shift path between two gates' subtrees
+# sees their skew: in top-landing-4, whose chains took every flop in place
+# order, the clock-tree stage put hold buffers ahead of 6,049 scan inputs,
+# 70% of the pins that its hold buffers fed.
+proc grouped_serpentine {flops band} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_group $flop] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set row [expr {-($sum_y / [llength $members] / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? $x : -$x}] [serpentine $members $band]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  return [concat {*}[lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 2 }]]
+}
+
 # Chain flops from the net that a scan input drives; the last QN goes to the
 # pin given.
 proc stitch {flops net last} {
@@ -147,7 +187,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set first [expr {$chain * $count / 16}]
   set last [expr {($chain + 1) * $count / 16 - 1}]
-  set share [serpentine [lrange $main $first $last] $band]
+  set share [grouped_serpentine [lrange $main $first $last] $band]
   set share [off_synchronizer_end $share]
   stitch $share [[$tile findITerm scan_out] getNet] $onward
   if { [string match *dbBTerm* $onward] } {
@@ -156,7 +196,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   utl::info FLW 952 "Scan chain $chain: tile $chain, then [llength $share] flops."
 }
 
-set config [off_synchronizer_end [serpentine $config $band]]
+set config [off_synchronizer_end [grouped_serpentine $config $band]]
 set port [$block findBTerm scan_cfg_in]
 if { [port_inner_net $port] eq [$port getNet] } {
   port_buffer $block $port BUFx2_ASAP7_75t_R

@@ -1,4 +1,4 @@
-# clock wires above the leaves on M6 and M7 at triple width, for the tree
+# clock wires above the leaves on M6 and M7, for the tree
 # builder and the estimates after it (clock_tree.tcl)
 source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 trunk_wires
