@@ -7,7 +7,7 @@ source $::env(TOP_FLOW_DIR)/eco_place.tcl
 source $::env(TOP_FLOW_DIR)/eco_wires.tcl
 
 # The last violations of the routed top, repaired on its extracted layout.
-read_db $::env(RESULTS_DIR)/5_2_route_base.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics extracted from the same database in a session of its own
 # (eco_extract.tcl)
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 report_placed $::env(REPORTS_DIR)/5_2_eco_before.rpt
 
 # The global router follows every edit from here on. Without it, the
@@ -302,7 +302,9 @@ global_connect
 utl::info FLW 1213 "ECO: [dict size $reroute] nets to route again ($destroyed had wires),\
   [expr {[dict size $parked] - $destroyed}] wires kept."
 set out [open $::env(REPORTS_DIR)/5_2_eco_nets.txt w]
-puts $out [join [lsort [dict keys $reroute]] "\n"]
+foreach name [lsort [dict keys $reroute]] {
+  puts $out $name
+}
 close $out
 report_placed $::env(REPORTS_DIR)/5_2_eco_placed.rpt
 

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # each net's wires in the database, and a database written after it broke
 # the detailed router's connectivity check (checkConnectivity on
 # scan_out[3], after 1.4 million violations in the first pass)
-read_db $::env(RESULTS_DIR)/5_2_route_base.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)

@@ -55,6 +55,13 @@ foreach net [$block getNets] {
 utl::info FLW 1217 "ECO round $round: $unrouted nets to route, [dict size $freed] of them freed by earlier\
   rounds, [llength $kept] wires kept."
 
+# A pass that changed no net has nothing to route.
+if {![dict size $reroute]} {
+  close [open $::env(RESULTS_DIR)/5_2_eco_held.txt w]
+  write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+  exit
+}
+
 # Every kept wire is held as special wiring while the router runs, and its
 # own wire is detached. The router sets up every routed signal net in every
 # worker of its first passes, which costs a whole routing pass however few

@@ -182,22 +182,41 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_
 # the detailed routing of the nets that it changed (eco_route.tcl), and the
 # kept wires attached again (eco_release.tcl). A routing round that leaves
 # violations against kept wires frees those nets for the next one, up to
-# three rounds. eco-top-rerun runs the same sessions on the routed database
-# in the build folder, whatever its stamps say.
+# three rounds. A pass that routed any net is followed by a second pass on
+# its extracted result, because the nets routed again beside its cells
+# change their delays, which the repair could not see: in top-landing-4 a
+# landing register's input, routed again beside a hold buffer, lost 7.6 ps
+# and missed hold by 6.0 ps where the repair had estimated +8.0 ps.
+# eco-top-rerun runs the same sessions on the routed database in the build
+# folder, whatever its stamps say.
+define top_eco_pass
+	$(3)$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) ECO_INPUT=$(1) ECO_SPEF=$(4) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco$(2) run
+	$(3)rm -f $(TOP_REPORTS)/5_2_eco_freed_*.txt $(TOP_RESULTS)/5_2_eco_routed.odb
+	$(3)( routed=0; for round in 1 2 3; do \
+	  if $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl ECO_ROUND=$$round \
+	    RUN_LOG_NAME_STEM=5_2_eco$(2)_route_$$round run; then routed=1; break; fi; \
+	  test -f $(TOP_REPORTS)/5_2_eco_freed_$$round.txt || break; \
+	done; test $$routed = 1 )
+	$(3)$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_release.tcl RUN_LOG_NAME_STEM=5_2_eco$(2)_release run
+	$(3)cp $(TOP_REPORTS)/5_2_eco_nets.txt $(TOP_REPORTS)/5_2_eco$(2)_nets.txt
+endef
+
+# The second pass runs only where the first one left a net list.
+top_eco_again = test ! -s $(TOP_REPORTS)/5_2_eco_1_nets.txt ||
+
 define top_eco
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
+	$(TOP_ORFS) ECO_INPUT=5_2_route_base.odb ECO_SPEF=5_2_eco.spef RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(TOP_ORFS) CORNERS=typical RUN_SCRIPT=$(TOP_FLOW)/clock_slew.tcl RUN_LOG_NAME_STEM=5_2_clock_slew \
 	  SLEW_ODB=$(TOP_RESULTS)/5_2_route_base.odb SLEW_SPEF=$(TOP_RESULTS)/5_2_eco.spef SLEW_LIMIT=$(TOP_SLEW_LIMIT) \
 	  SLEW_REPORT=$(TOP_REPORTS)/5_2_clock_slew.rpt run
-	$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco run
-	rm -f $(TOP_REPORTS)/5_2_eco_freed_*.txt $(TOP_RESULTS)/5_2_eco_routed.odb
-	routed=0; for round in 1 2 3; do \
-	  if $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl ECO_ROUND=$$round \
-	    RUN_LOG_NAME_STEM=5_2_eco_route_$$round run; then routed=1; break; fi; \
-	  test -f $(TOP_REPORTS)/5_2_eco_freed_$$round.txt || break; \
-	done; test $$routed = 1
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_release.tcl RUN_LOG_NAME_STEM=5_2_eco_release run
+	rm -f $(TOP_REPORTS)/5_2_eco_1_nets.txt $(TOP_REPORTS)/5_2_eco_2_nets.txt $(TOP_RESULTS)/5_2_route_eco_1.odb
+	$(call top_eco_pass,5_2_route_base.odb,_1,,5_2_eco.spef)
+	$(top_eco_again) cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco_1.odb
+	$(top_eco_again) $(TOP_ORFS) ECO_INPUT=5_2_route_eco_1.odb ECO_SPEF=5_2_eco_2.spef RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_2_extract run
+	$(call top_eco_pass,5_2_route_eco_1.odb,_2,$(top_eco_again) ,5_2_eco_2.spef)
 endef
 
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
