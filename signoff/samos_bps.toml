@@ -20,98 +20,89 @@ sdc = ["constraints/samos_bps_shift.sdc"]
 # points are printed by flow/samos_bps/bumps.py.
 [power]
 workload = "test=workload"
-# VDD: 62 bumps, 558 points
+# VDD: 56 bumps, 504 points
 sources.VDD = [
   ["M9", 10.96, 14.385], ["M9", 10.96, 20.385], ["M9", 10.96, 26.385], ["M9", 13.96, 14.385],
   ["M9", 13.96, 20.385], ["M9", 13.96, 26.385], ["M9", 16.96, 14.385], ["M9", 16.96, 20.385],
-  ["M9", 16.96, 26.385], ["M9", 32.56, 14.385], ["M9", 32.56, 20.385], ["M9", 32.56, 26.385],
-  ["M9", 35.56, 14.385], ["M9", 35.56, 20.385], ["M9", 35.56, 26.385], ["M9", 38.56, 14.385],
-  ["M9", 38.56, 20.385], ["M9", 38.56, 26.385], ["M9", 54.16, 14.385], ["M9", 54.16, 20.385],
-  ["M9", 54.16, 26.385], ["M9", 57.16, 14.385], ["M9", 57.16, 20.385], ["M9", 57.16, 26.385],
-  ["M9", 60.16, 14.385], ["M9", 60.16, 20.385], ["M9", 60.16, 26.385], ["M9", 97.36, 14.385],
-  ["M9", 97.36, 20.385], ["M9", 97.36, 26.385], ["M9", 100.36, 14.385], ["M9", 100.36, 20.385],
-  ["M9", 100.36, 26.385], ["M9", 103.36, 14.385], ["M9", 103.36, 20.385], ["M9", 103.36, 26.385],
-  ["M9", 140.56, 14.385], ["M9", 140.56, 20.385], ["M9", 140.56, 26.385], ["M9", 143.56, 14.385],
-  ["M9", 143.56, 20.385], ["M9", 143.56, 26.385], ["M9", 146.56, 14.385], ["M9", 146.56, 20.385],
-  ["M9", 146.56, 26.385], ["M9", 183.76, 14.385], ["M9", 183.76, 20.385], ["M9", 183.76, 26.385],
-  ["M9", 186.76, 14.385], ["M9", 186.76, 20.385], ["M9", 186.76, 26.385], ["M9", 189.76, 14.385],
-  ["M9", 189.76, 20.385], ["M9", 189.76, 26.385], ["M9", 226.96, 14.385], ["M9", 226.96, 20.385],
-  ["M9", 226.96, 26.385], ["M9", 229.96, 14.385], ["M9", 229.96, 20.385], ["M9", 229.96, 26.385],
-  ["M9", 232.96, 14.385], ["M9", 232.96, 20.385], ["M9", 232.96, 26.385], ["M9", 270.16, 14.385],
-  ["M9", 270.16, 20.385], ["M9", 270.16, 26.385], ["M9", 273.16, 14.385], ["M9", 273.16, 20.385],
-  ["M9", 273.16, 26.385], ["M9", 276.16, 14.385], ["M9", 276.16, 20.385], ["M9", 276.16, 26.385],
-  ["M9", 10.96, 57.585], ["M9", 10.96, 63.585], ["M9", 10.96, 69.585], ["M9", 13.96, 57.585],
-  ["M9", 13.96, 63.585], ["M9", 13.96, 69.585], ["M9", 16.96, 57.585], ["M9", 16.96, 63.585],
-  ["M9", 16.96, 69.585], ["M9", 32.56, 57.585], ["M9", 32.56, 63.585], ["M9", 32.56, 69.585],
-  ["M9", 35.56, 57.585], ["M9", 35.56, 63.585], ["M9", 35.56, 69.585], ["M9", 38.56, 57.585],
-  ["M9", 38.56, 63.585], ["M9", 38.56, 69.585], ["M9", 54.16, 57.585], ["M9", 54.16, 63.585],
-  ["M9", 54.16, 69.585], ["M9", 57.16, 57.585], ["M9", 57.16, 63.585], ["M9", 57.16, 69.585],
-  ["M9", 60.16, 57.585], ["M9", 60.16, 63.585], ["M9", 60.16, 69.585], ["M9", 97.36, 57.585],
-  ["M9", 97.36, 63.585], ["M9", 97.36, 69.585], ["M9", 100.36, 57.585], ["M9", 100.36, 63.585],
-  ["M9", 100.36, 69.585], ["M9", 103.36, 57.585], ["M9", 103.36, 63.585], ["M9", 103.36, 69.585],
-  ["M9", 140.56, 57.585], ["M9", 140.56, 63.585], ["M9", 140.56, 69.585], ["M9", 143.56, 57.585],
-  ["M9", 143.56, 63.585], ["M9", 143.56, 69.585], ["M9", 146.56, 57.585], ["M9", 146.56, 63.585],
-  ["M9", 146.56, 69.585], ["M9", 183.76, 57.585], ["M9", 183.76, 63.585], ["M9", 183.76, 69.585],
-  ["M9", 186.76, 57.585], ["M9", 186.76, 63.585], ["M9", 186.76, 69.585], ["M9", 189.76, 57.585],
-  ["M9", 189.76, 63.585], ["M9", 189.76, 69.585], ["M9", 226.96, 57.585], ["M9", 226.96, 63.585],
-  ["M9", 226.96, 69.585], ["M9", 229.96, 57.585], ["M9", 229.96, 63.585], ["M9", 229.96, 69.585],
-  ["M9", 232.96, 57.585], ["M9", 232.96, 63.585], ["M9", 232.96, 69.585], ["M9", 270.16, 57.585],
-  ["M9", 270.16, 63.585], ["M9", 270.16, 69.585], ["M9", 273.16, 57.585], ["M9", 273.16, 63.585],
-  ["M9", 273.16, 69.585], ["M9", 276.16, 57.585], ["M9", 276.16, 63.585], ["M9", 276.16, 69.585],
-  ["M9", 10.96, 100.785], ["M9", 10.96, 106.785], ["M9", 10.96, 112.785], ["M9", 13.96, 100.785],
-  ["M9", 13.96, 106.785], ["M9", 13.96, 112.785], ["M9", 16.96, 100.785], ["M9", 16.96, 106.785],
-  ["M9", 16.96, 112.785], ["M9", 32.56, 100.785], ["M9", 32.56, 106.785], ["M9", 32.56, 112.785],
-  ["M9", 35.56, 100.785], ["M9", 35.56, 106.785], ["M9", 35.56, 112.785], ["M9", 38.56, 100.785],
-  ["M9", 38.56, 106.785], ["M9", 38.56, 112.785], ["M9", 54.16, 100.785], ["M9", 54.16, 106.785],
-  ["M9", 54.16, 112.785], ["M9", 57.16, 100.785], ["M9", 57.16, 106.785], ["M9", 57.16, 112.785],
-  ["M9", 60.16, 100.785], ["M9", 60.16, 106.785], ["M9", 60.16, 112.785], ["M9", 97.36, 100.785],
-  ["M9", 97.36, 106.785], ["M9", 97.36, 112.785], ["M9", 100.36, 100.785], ["M9", 100.36, 106.785],
-  ["M9", 100.36, 112.785], ["M9", 103.36, 100.785], ["M9", 103.36, 106.785], ["M9", 103.36, 112.785],
-  ["M9", 140.56, 100.785], ["M9", 140.56, 106.785], ["M9", 140.56, 112.785], ["M9", 143.56, 100.785],
-  ["M9", 143.56, 106.785], ["M9", 143.56, 112.785], ["M9", 146.56, 100.785], ["M9", 146.56, 106.785],
-  ["M9", 146.56, 112.785], ["M9", 183.76, 100.785], ["M9", 183.76, 106.785], ["M9", 183.76, 112.785],
-  ["M9", 186.76, 100.785], ["M9", 186.76, 106.785], ["M9", 186.76, 112.785], ["M9", 189.76, 100.785],
-  ["M9", 189.76, 106.785], ["M9", 189.76, 112.785], ["M9", 226.96, 100.785], ["M9", 226.96, 106.785],
-  ["M9", 226.96, 112.785], ["M9", 229.96, 100.785], ["M9", 229.96, 106.785], ["M9", 229.96, 112.785],
-  ["M9", 232.96, 100.785], ["M9", 232.96, 106.785], ["M9", 232.96, 112.785], ["M9", 270.16, 100.785],
-  ["M9", 270.16, 106.785], ["M9", 270.16, 112.785], ["M9", 273.16, 100.785], ["M9", 273.16, 106.785],
-  ["M9", 273.16, 112.785], ["M9", 276.16, 100.785], ["M9", 276.16, 106.785], ["M9", 276.16, 112.785],
-  ["M9", 10.96, 143.985], ["M9", 10.96, 149.985], ["M9", 10.96, 155.985], ["M9", 13.96, 143.985],
-  ["M9", 13.96, 149.985], ["M9", 13.96, 155.985], ["M9", 16.96, 143.985], ["M9", 16.96, 149.985],
-  ["M9", 16.96, 155.985], ["M9", 32.56, 143.985], ["M9", 32.56, 149.985], ["M9", 32.56, 155.985],
-  ["M9", 35.56, 143.985], ["M9", 35.56, 149.985], ["M9", 35.56, 155.985], ["M9", 38.56, 143.985],
-  ["M9", 38.56, 149.985], ["M9", 38.56, 155.985], ["M9", 54.16, 143.985], ["M9", 54.16, 149.985],
-  ["M9", 54.16, 155.985], ["M9", 57.16, 143.985], ["M9", 57.16, 149.985], ["M9", 57.16, 155.985],
-  ["M9", 60.16, 143.985], ["M9", 60.16, 149.985], ["M9", 60.16, 155.985], ["M9", 75.76, 143.985],
-  ["M9", 75.76, 149.985], ["M9", 75.76, 155.985], ["M9", 78.76, 143.985], ["M9", 78.76, 149.985],
-  ["M9", 78.76, 155.985], ["M9", 81.76, 143.985], ["M9", 81.76, 149.985], ["M9", 81.76, 155.985],
-  ["M9", 97.36, 143.985], ["M9", 97.36, 149.985], ["M9", 97.36, 155.985], ["M9", 100.36, 143.985],
-  ["M9", 100.36, 149.985], ["M9", 100.36, 155.985], ["M9", 103.36, 143.985], ["M9", 103.36, 149.985],
-  ["M9", 103.36, 155.985], ["M9", 118.96, 143.985], ["M9", 118.96, 149.985], ["M9", 118.96, 155.985],
-  ["M9", 121.96, 143.985], ["M9", 121.96, 149.985], ["M9", 121.96, 155.985], ["M9", 124.96, 143.985],
-  ["M9", 124.96, 149.985], ["M9", 124.96, 155.985], ["M9", 140.56, 143.985], ["M9", 140.56, 149.985],
-  ["M9", 140.56, 155.985], ["M9", 143.56, 143.985], ["M9", 143.56, 149.985], ["M9", 143.56, 155.985],
-  ["M9", 146.56, 143.985], ["M9", 146.56, 149.985], ["M9", 146.56, 155.985], ["M9", 162.16, 143.985],
-  ["M9", 162.16, 149.985], ["M9", 162.16, 155.985], ["M9", 165.16, 143.985], ["M9", 165.16, 149.985],
-  ["M9", 165.16, 155.985], ["M9", 168.16, 143.985], ["M9", 168.16, 149.985], ["M9", 168.16, 155.985],
-  ["M9", 183.76, 143.985], ["M9", 183.76, 149.985], ["M9", 183.76, 155.985], ["M9", 186.76, 143.985],
-  ["M9", 186.76, 149.985], ["M9", 186.76, 155.985], ["M9", 189.76, 143.985], ["M9", 189.76, 149.985],
-  ["M9", 189.76, 155.985], ["M9", 205.36, 143.985], ["M9", 205.36, 149.985], ["M9", 205.36, 155.985],
-  ["M9", 208.36, 143.985], ["M9", 208.36, 149.985], ["M9", 208.36, 155.985], ["M9", 211.36, 143.985],
-  ["M9", 211.36, 149.985], ["M9", 211.36, 155.985], ["M9", 226.96, 143.985], ["M9", 226.96, 149.985],
-  ["M9", 226.96, 155.985], ["M9", 229.96, 143.985], ["M9", 229.96, 149.985], ["M9", 229.96, 155.985],
-  ["M9", 232.96, 143.985], ["M9", 232.96, 149.985], ["M9", 232.96, 155.985], ["M9", 248.56, 143.985],
-  ["M9", 248.56, 149.985], ["M9", 248.56, 155.985], ["M9", 251.56, 143.985], ["M9", 251.56, 149.985],
-  ["M9", 251.56, 155.985], ["M9", 254.56, 143.985], ["M9", 254.56, 149.985], ["M9", 254.56, 155.985],
-  ["M9", 270.16, 143.985], ["M9", 270.16, 149.985], ["M9", 270.16, 155.985], ["M9", 273.16, 143.985],
-  ["M9", 273.16, 149.985], ["M9", 273.16, 155.985], ["M9", 276.16, 143.985], ["M9", 276.16, 149.985],
-  ["M9", 276.16, 155.985], ["M9", 291.76, 143.985], ["M9", 291.76, 149.985], ["M9", 291.76, 155.985],
-  ["M9", 294.76, 143.985], ["M9", 294.76, 149.985], ["M9", 294.76, 155.985], ["M9", 297.76, 143.985],
-  ["M9", 297.76, 149.985], ["M9", 297.76, 155.985], ["M9", 10.96, 187.185], ["M9", 10.96, 193.185],
-  ["M9", 10.96, 199.185], ["M9", 13.96, 187.185], ["M9", 13.96, 193.185], ["M9", 13.96, 199.185],
-  ["M9", 16.96, 187.185], ["M9", 16.96, 193.185], ["M9", 16.96, 199.185], ["M9", 32.56, 187.185],
-  ["M9", 32.56, 193.185], ["M9", 32.56, 199.185], ["M9", 35.56, 187.185], ["M9", 35.56, 193.185],
-  ["M9", 35.56, 199.185], ["M9", 38.56, 187.185], ["M9", 38.56, 193.185], ["M9", 38.56, 199.185],
+  ["M9", 16.96, 26.385], ["M9", 54.16, 14.385], ["M9", 54.16, 20.385], ["M9", 54.16, 26.385],
+  ["M9", 57.16, 14.385], ["M9", 57.16, 20.385], ["M9", 57.16, 26.385], ["M9", 60.16, 14.385],
+  ["M9", 60.16, 20.385], ["M9", 60.16, 26.385], ["M9", 97.36, 14.385], ["M9", 97.36, 20.385],
+  ["M9", 97.36, 26.385], ["M9", 100.36, 14.385], ["M9", 100.36, 20.385], ["M9", 100.36, 26.385],
+  ["M9", 103.36, 14.385], ["M9", 103.36, 20.385], ["M9", 103.36, 26.385], ["M9", 140.56, 14.385],
+  ["M9", 140.56, 20.385], ["M9", 140.56, 26.385], ["M9", 143.56, 14.385], ["M9", 143.56, 20.385],
+  ["M9", 143.56, 26.385], ["M9", 146.56, 14.385], ["M9", 146.56, 20.385], ["M9", 146.56, 26.385],
+  ["M9", 183.76, 14.385], ["M9", 183.76, 20.385], ["M9", 183.76, 26.385], ["M9", 186.76, 14.385],
+  ["M9", 186.76, 20.385], ["M9", 186.76, 26.385], ["M9", 189.76, 14.385], ["M9", 189.76, 20.385],
+  ["M9", 189.76, 26.385], ["M9", 226.96, 14.385], ["M9", 226.96, 20.385], ["M9", 226.96, 26.385],
+  ["M9", 229.96, 14.385], ["M9", 229.96, 20.385], ["M9", 229.96, 26.385], ["M9", 232.96, 14.385],
+  ["M9", 232.96, 20.385], ["M9", 232.96, 26.385], ["M9", 270.16, 14.385], ["M9", 270.16, 20.385],
+  ["M9", 270.16, 26.385], ["M9", 273.16, 14.385], ["M9", 273.16, 20.385], ["M9", 273.16, 26.385],
+  ["M9", 276.16, 14.385], ["M9", 276.16, 20.385], ["M9", 276.16, 26.385], ["M9", 10.96, 57.585],
+  ["M9", 10.96, 63.585], ["M9", 10.96, 69.585], ["M9", 13.96, 57.585], ["M9", 13.96, 63.585],
+  ["M9", 13.96, 69.585], ["M9", 16.96, 57.585], ["M9", 16.96, 63.585], ["M9", 16.96, 69.585],
+  ["M9", 54.16, 57.585], ["M9", 54.16, 63.585], ["M9", 54.16, 69.585], ["M9", 57.16, 57.585],
+  ["M9", 57.16, 63.585], ["M9", 57.16, 69.585], ["M9", 60.16, 57.585], ["M9", 60.16, 63.585],
+  ["M9", 60.16, 69.585], ["M9", 97.36, 57.585], ["M9", 97.36, 63.585], ["M9", 97.36, 69.585],
+  ["M9", 100.36, 57.585], ["M9", 100.36, 63.585], ["M9", 100.36, 69.585], ["M9", 103.36, 57.585],
+  ["M9", 103.36, 63.585], ["M9", 103.36, 69.585], ["M9", 140.56, 57.585], ["M9", 140.56, 63.585],
+  ["M9", 140.56, 69.585], ["M9", 143.56, 57.585], ["M9", 143.56, 63.585], ["M9", 143.56, 69.585],
+  ["M9", 146.56, 57.585], ["M9", 146.56, 63.585], ["M9", 146.56, 69.585], ["M9", 183.76, 57.585],
+  ["M9", 183.76, 63.585], ["M9", 183.76, 69.585], ["M9", 186.76, 57.585], ["M9", 186.76, 63.585],
+  ["M9", 186.76, 69.585], ["M9", 189.76, 57.585], ["M9", 189.76, 63.585], ["M9", 189.76, 69.585],
+  ["M9", 226.96, 57.585], ["M9", 226.96, 63.585], ["M9", 226.96, 69.585], ["M9", 229.96, 57.585],
+  ["M9", 229.96, 63.585], ["M9", 229.96, 69.585], ["M9", 232.96, 57.585], ["M9", 232.96, 63.585],
+  ["M9", 232.96, 69.585], ["M9", 270.16, 57.585], ["M9", 270.16, 63.585], ["M9", 270.16, 69.585],
+  ["M9", 273.16, 57.585], ["M9", 273.16, 63.585], ["M9", 273.16, 69.585], ["M9", 276.16, 57.585],
+  ["M9", 276.16, 63.585], ["M9", 276.16, 69.585], ["M9", 10.96, 100.785], ["M9", 10.96, 106.785],
+  ["M9", 10.96, 112.785], ["M9", 13.96, 100.785], ["M9", 13.96, 106.785], ["M9", 13.96, 112.785],
+  ["M9", 16.96, 100.785], ["M9", 16.96, 106.785], ["M9", 16.96, 112.785], ["M9", 54.16, 100.785],
+  ["M9", 54.16, 106.785], ["M9", 54.16, 112.785], ["M9", 57.16, 100.785], ["M9", 57.16, 106.785],
+  ["M9", 57.16, 112.785], ["M9", 60.16, 100.785], ["M9", 60.16, 106.785], ["M9", 60.16, 112.785],
+  ["M9", 97.36, 100.785], ["M9", 97.36, 106.785], ["M9", 97.36, 112.785], ["M9", 100.36, 100.785],
+  ["M9", 100.36, 106.785], ["M9", 100.36, 112.785], ["M9", 103.36, 100.785], ["M9", 103.36, 106.785],
+  ["M9", 103.36, 112.785], ["M9", 140.56, 100.785], ["M9", 140.56, 106.785], ["M9", 140.56, 112.785],
+  ["M9", 143.56, 100.785], ["M9", 143.56, 106.785], ["M9", 143.56, 112.785], ["M9", 146.56, 100.785],
+  ["M9", 146.56, 106.785], ["M9", 146.56, 112.785], ["M9", 183.76, 100.785], ["M9", 183.76, 106.785],
+  ["M9", 183.76, 112.785], ["M9", 186.76, 100.785], ["M9", 186.76, 106.785], ["M9", 186.76, 112.785],
+  ["M9", 189.76, 100.785], ["M9", 189.76, 106.785], ["M9", 189.76, 112.785], ["M9", 226.96, 100.785],
+  ["M9", 226.96, 106.785], ["M9", 226.96, 112.785], ["M9", 229.96, 100.785], ["M9", 229.96, 106.785],
+  ["M9", 229.96, 112.785], ["M9", 232.96, 100.785], ["M9", 232.96, 106.785], ["M9", 232.96, 112.785],
+  ["M9", 270.16, 100.785], ["M9", 270.16, 106.785], ["M9", 270.16, 112.785], ["M9", 273.16, 100.785],
+  ["M9", 273.16, 106.785], ["M9", 273.16, 112.785], ["M9", 276.16, 100.785], ["M9", 276.16, 106.785],
+  ["M9", 276.16, 112.785], ["M9", 10.96, 143.985], ["M9", 10.96, 149.985], ["M9", 10.96, 155.985],
+  ["M9", 13.96, 143.985], ["M9", 13.96, 149.985], ["M9", 13.96, 155.985], ["M9", 16.96, 143.985],
+  ["M9", 16.96, 149.985], ["M9", 16.96, 155.985], ["M9", 32.56, 143.985], ["M9", 32.56, 149.985],
+  ["M9", 32.56, 155.985], ["M9", 35.56, 143.985], ["M9", 35.56, 149.985], ["M9", 35.56, 155.985],
+  ["M9", 38.56, 143.985], ["M9", 38.56, 149.985], ["M9", 38.56, 155.985], ["M9", 54.16, 143.985],
+  ["M9", 54.16, 149.985], ["M9", 54.16, 155.985], ["M9", 57.16, 143.985], ["M9", 57.16, 149.985],
+  ["M9", 57.16, 155.985], ["M9", 60.16, 143.985], ["M9", 60.16, 149.985], ["M9", 60.16, 155.985],
+  ["M9", 75.76, 143.985], ["M9", 75.76, 149.985], ["M9", 75.76, 155.985], ["M9", 78.76, 143.985],
+  ["M9", 78.76, 149.985], ["M9", 78.76, 155.985], ["M9", 81.76, 143.985], ["M9", 81.76, 149.985],
+  ["M9", 81.76, 155.985], ["M9", 97.36, 143.985], ["M9", 97.36, 149.985], ["M9", 97.36, 155.985],
+  ["M9", 100.36, 143.985], ["M9", 100.36, 149.985], ["M9", 100.36, 155.985], ["M9", 103.36, 143.985],
+  ["M9", 103.36, 149.985], ["M9", 103.36, 155.985], ["M9", 118.96, 143.985], ["M9", 118.96, 149.985],
+  ["M9", 118.96, 155.985], ["M9", 121.96, 143.985], ["M9", 121.96, 149.985], ["M9", 121.96, 155.985],
+  ["M9", 124.96, 143.985], ["M9", 124.96, 149.985], ["M9", 124.96, 155.985], ["M9", 140.56, 143.985],
+  ["M9", 140.56, 149.985], ["M9", 140.56, 155.985], ["M9", 143.56, 143.985], ["M9", 143.56, 149.985],
+  ["M9", 143.56, 155.985], ["M9", 146.56, 143.985], ["M9", 146.56, 149.985], ["M9", 146.56, 155.985],
+  ["M9", 162.16, 143.985], ["M9", 162.16, 149.985], ["M9", 162.16, 155.985], ["M9", 165.16, 143.985],
+  ["M9", 165.16, 149.985], ["M9", 165.16, 155.985], ["M9", 168.16, 143.985], ["M9", 168.16, 149.985],
+  ["M9", 168.16, 155.985], ["M9", 183.76, 143.985], ["M9", 183.76, 149.985], ["M9", 183.76, 155.985],
+  ["M9", 186.76, 143.985], ["M9", 186.76, 149.985], ["M9", 186.76, 155.985], ["M9", 189.76, 143.985],
+  ["M9", 189.76, 149.985], ["M9", 189.76, 155.985], ["M9", 205.36, 143.985], ["M9", 205.36, 149.985],
+  ["M9", 205.36, 155.985], ["M9", 208.36, 143.985], ["M9", 208.36, 149.985], ["M9", 208.36, 155.985],
+  ["M9", 211.36, 143.985], ["M9", 211.36, 149.985], ["M9", 211.36, 155.985], ["M9", 226.96, 143.985],
+  ["M9", 226.96, 149.985], ["M9", 226.96, 155.985], ["M9", 229.96, 143.985], ["M9", 229.96, 149.985],
+  ["M9", 229.96, 155.985], ["M9", 232.96, 143.985], ["M9", 232.96, 149.985], ["M9", 232.96, 155.985],
+  ["M9", 248.56, 143.985], ["M9", 248.56, 149.985], ["M9", 248.56, 155.985], ["M9", 251.56, 143.985],
+  ["M9", 251.56, 149.985], ["M9", 251.56, 155.985], ["M9", 254.56, 143.985], ["M9", 254.56, 149.985],
+  ["M9", 254.56, 155.985], ["M9", 270.16, 143.985], ["M9", 270.16, 149.985], ["M9", 270.16, 155.985],
+  ["M9", 273.16, 143.985], ["M9", 273.16, 149.985], ["M9", 273.16, 155.985], ["M9", 276.16, 143.985],
+  ["M9", 276.16, 149.985], ["M9", 276.16, 155.985], ["M9", 291.76, 143.985], ["M9", 291.76, 149.985],
+  ["M9", 291.76, 155.985], ["M9", 294.76, 143.985], ["M9", 294.76, 149.985], ["M9", 294.76, 155.985],
+  ["M9", 297.76, 143.985], ["M9", 297.76, 149.985], ["M9", 297.76, 155.985], ["M9", 10.96, 187.185],
+  ["M9", 10.96, 193.185], ["M9", 10.96, 199.185], ["M9", 13.96, 187.185], ["M9", 13.96, 193.185],
+  ["M9", 13.96, 199.185], ["M9", 16.96, 187.185], ["M9", 16.96, 193.185], ["M9", 16.96, 199.185],
   ["M9", 54.16, 187.185], ["M9", 54.16, 193.185], ["M9", 54.16, 199.185], ["M9", 57.16, 187.185],
   ["M9", 57.16, 193.185], ["M9", 57.16, 199.185], ["M9", 60.16, 187.185], ["M9", 60.16, 193.185],
   ["M9", 60.16, 199.185], ["M9", 97.36, 187.185], ["M9", 97.36, 193.185], ["M9", 97.36, 199.185],
@@ -127,41 +118,36 @@ sources.VDD = [
   ["M9", 273.16, 187.185], ["M9", 273.16, 193.185], ["M9", 273.16, 199.185], ["M9", 276.16, 187.185],
   ["M9", 276.16, 193.185], ["M9", 276.16, 199.185], ["M9", 10.96, 230.385], ["M9", 10.96, 236.385],
   ["M9", 10.96, 242.385], ["M9", 13.96, 230.385], ["M9", 13.96, 236.385], ["M9", 13.96, 242.385],
-  ["M9", 16.96, 230.385], ["M9", 16.96, 236.385], ["M9", 16.96, 242.385], ["M9", 32.56, 230.385],
-  ["M9", 32.56, 236.385], ["M9", 32.56, 242.385], ["M9", 35.56, 230.385], ["M9", 35.56, 236.385],
-  ["M9", 35.56, 242.385], ["M9", 38.56, 230.385], ["M9", 38.56, 236.385], ["M9", 38.56, 242.385],
-  ["M9", 54.16, 230.385], ["M9", 54.16, 236.385], ["M9", 54.16, 242.385], ["M9", 57.16, 230.385],
-  ["M9", 57.16, 236.385], ["M9", 57.16, 242.385], ["M9", 60.16, 230.385], ["M9", 60.16, 236.385],
-  ["M9", 60.16, 242.385], ["M9", 97.36, 230.385], ["M9", 97.36, 236.385], ["M9", 97.36, 242.385],
-  ["M9", 100.36, 230.385], ["M9", 100.36, 236.385], ["M9", 100.36, 242.385], ["M9", 103.36, 230.385],
-  ["M9", 103.36, 236.385], ["M9", 103.36, 242.385], ["M9", 140.56, 230.385], ["M9", 140.56, 236.385],
-  ["M9", 140.56, 242.385], ["M9", 143.56, 230.385], ["M9", 143.56, 236.385], ["M9", 143.56, 242.385],
-  ["M9", 146.56, 230.385], ["M9", 146.56, 236.385], ["M9", 146.56, 242.385], ["M9", 183.76, 230.385],
-  ["M9", 183.76, 236.385], ["M9", 183.76, 242.385], ["M9", 186.76, 230.385], ["M9", 186.76, 236.385],
-  ["M9", 186.76, 242.385], ["M9", 189.76, 230.385], ["M9", 189.76, 236.385], ["M9", 189.76, 242.385],
-  ["M9", 226.96, 230.385], ["M9", 226.96, 236.385], ["M9", 226.96, 242.385], ["M9", 229.96, 230.385],
-  ["M9", 229.96, 236.385], ["M9", 229.96, 242.385], ["M9", 232.96, 230.385], ["M9", 232.96, 236.385],
-  ["M9", 232.96, 242.385], ["M9", 270.16, 230.385], ["M9", 270.16, 236.385], ["M9", 270.16, 242.385],
-  ["M9", 273.16, 230.385], ["M9", 273.16, 236.385], ["M9", 273.16, 242.385], ["M9", 276.16, 230.385],
-  ["M9", 276.16, 236.385], ["M9", 276.16, 242.385], ["M9", 10.96, 273.585], ["M9", 10.96, 279.585],
-  ["M9", 10.96, 285.585], ["M9", 13.96, 273.585], ["M9", 13.96, 279.585], ["M9", 13.96, 285.585],
-  ["M9", 16.96, 273.585], ["M9", 16.96, 279.585], ["M9", 16.96, 285.585], ["M9", 32.56, 273.585],
-  ["M9", 32.56, 279.585], ["M9", 32.56, 285.585], ["M9", 35.56, 273.585], ["M9", 35.56, 279.585],
-  ["M9", 35.56, 285.585], ["M9", 38.56, 273.585], ["M9", 38.56, 279.585], ["M9", 38.56, 285.585],
-  ["M9", 54.16, 273.585], ["M9", 54.16, 279.585], ["M9", 54.16, 285.585], ["M9", 57.16, 273.585],
-  ["M9", 57.16, 279.585], ["M9", 57.16, 285.585], ["M9", 60.16, 273.585], ["M9", 60.16, 279.585],
-  ["M9", 60.16, 285.585], ["M9", 97.36, 273.585], ["M9", 97.36, 279.585], ["M9", 97.36, 285.585],
-  ["M9", 100.36, 273.585], ["M9", 100.36, 279.585], ["M9", 100.36, 285.585], ["M9", 103.36, 273.585],
-  ["M9", 103.36, 279.585], ["M9", 103.36, 285.585], ["M9", 140.56, 273.585], ["M9", 140.56, 279.585],
-  ["M9", 140.56, 285.585], ["M9", 143.56, 273.585], ["M9", 143.56, 279.585], ["M9", 143.56, 285.585],
-  ["M9", 146.56, 273.585], ["M9", 146.56, 279.585], ["M9", 146.56, 285.585], ["M9", 183.76, 273.585],
-  ["M9", 183.76, 279.585], ["M9", 183.76, 285.585], ["M9", 186.76, 273.585], ["M9", 186.76, 279.585],
-  ["M9", 186.76, 285.585], ["M9", 189.76, 273.585], ["M9", 189.76, 279.585], ["M9", 189.76, 285.585],
-  ["M9", 226.96, 273.585], ["M9", 226.96, 279.585], ["M9", 226.96, 285.585], ["M9", 229.96, 273.585],
-  ["M9", 229.96, 279.585], ["M9", 229.96, 285.585], ["M9", 232.96, 273.585], ["M9", 232.96, 279.585],
-  ["M9", 232.96, 285.585], ["M9", 270.16, 273.585], ["M9", 270.16, 279.585], ["M9", 270.16, 285.585],
-  ["M9", 273.16, 273.585], ["M9", 273.16, 279.585], ["M9", 273.16, 285.585], ["M9", 276.16, 273.585],
-  ["M9", 276.16, 279.585], ["M9", 276.16, 285.585],
+  ["M9", 16.96, 230.385], ["M9", 16.96, 236.385], ["M9", 16.96, 242.385], ["M9", 54.16, 230.385],
+  ["M9", 54.16, 236.385], ["M9", 54.16, 242.385], ["M9", 57.16, 230.385], ["M9", 57.16, 236.385],
+  ["M9", 57.16, 242.385], ["M9", 60.16, 230.385], ["M9", 60.16, 236.385], ["M9", 60.16, 242.385],
+  ["M9", 97.36, 230.385], ["M9", 97.36, 236.385], ["M9", 97.36, 242.385], ["M9", 100.36, 230.385],
+  ["M9", 100.36, 236.385], ["M9", 100.36, 242.385], ["M9", 103.36, 230.385], ["M9", 103.36, 236.385],
+  ["M9", 103.36, 242.385], ["M9", 140.56, 230.385], ["M9", 140.56, 236.385], ["M9", 140.56, 242.385],
+  ["M9", 143.56, 230.385], ["M9", 143.56, 236.385], ["M9", 143.56, 242.385], ["M9", 146.56, 230.385],
+  ["M9", 146.56, 236.385], ["M9", 146.56, 242.385], ["M9", 183.76, 230.385], ["M9", 183.76, 236.385],
+  ["M9", 183.76, 242.385], ["M9", 186.76, 230.385], ["M9", 186.76, 236.385], ["M9", 186.76, 242.385],
+  ["M9", 189.76, 230.385], ["M9", 189.76, 236.385], ["M9", 189.76, 242.385], ["M9", 226.96, 230.385],
+  ["M9", 226.96, 236.385], ["M9", 226.96, 242.385], ["M9", 229.96, 230.385], ["M9", 229.96, 236.385],
+  ["M9", 229.96, 242.385], ["M9", 232.96, 230.385], ["M9", 232.96, 236.385], ["M9", 232.96, 242.385],
+  ["M9", 270.16, 230.385], ["M9", 270.16, 236.385], ["M9", 270.16, 242.385], ["M9", 273.16, 230.385],
+  ["M9", 273.16, 236.385], ["M9", 273.16, 242.385], ["M9", 276.16, 230.385], ["M9", 276.16, 236.385],
+  ["M9", 276.16, 242.385], ["M9", 10.96, 273.585], ["M9", 10.96, 279.585], ["M9", 10.96, 285.585],
+  ["M9", 13.96, 273.585], ["M9", 13.96, 279.585], ["M9", 13.96, 285.585], ["M9", 16.96, 273.585],
+  ["M9", 16.96, 279.585], ["M9", 16.96, 285.585], ["M9", 54.16, 273.585], ["M9", 54.16, 279.585],
+  ["M9", 54.16, 285.585], ["M9", 57.16, 273.585], ["M9", 57.16, 279.585], ["M9", 57.16, 285.585],
+  ["M9", 60.16, 273.585], ["M9", 60.16, 279.585], ["M9", 60.16, 285.585], ["M9", 97.36, 273.585],
+  ["M9", 97.36, 279.585], ["M9", 97.36, 285.585], ["M9", 100.36, 273.585], ["M9", 100.36, 279.585],
+  ["M9", 100.36, 285.585], ["M9", 103.36, 273.585], ["M9", 103.36, 279.585], ["M9", 103.36, 285.585],
+  ["M9", 140.56, 273.585], ["M9", 140.56, 279.585], ["M9", 140.56, 285.585], ["M9", 143.56, 273.585],
+  ["M9", 143.56, 279.585], ["M9", 143.56, 285.585], ["M9", 146.56, 273.585], ["M9", 146.56, 279.585],
+  ["M9", 146.56, 285.585], ["M9", 183.76, 273.585], ["M9", 183.76, 279.585], ["M9", 183.76, 285.585],
+  ["M9", 186.76, 273.585], ["M9", 186.76, 279.585], ["M9", 186.76, 285.585], ["M9", 189.76, 273.585],
+  ["M9", 189.76, 279.585], ["M9", 189.76, 285.585], ["M9", 226.96, 273.585], ["M9", 226.96, 279.585],
+  ["M9", 226.96, 285.585], ["M9", 229.96, 273.585], ["M9", 229.96, 279.585], ["M9", 229.96, 285.585],
+  ["M9", 232.96, 273.585], ["M9", 232.96, 279.585], ["M9", 232.96, 285.585], ["M9", 270.16, 273.585],
+  ["M9", 270.16, 279.585], ["M9", 270.16, 285.585], ["M9", 273.16, 273.585], ["M9", 273.16, 279.585],
+  ["M9", 273.16, 285.585], ["M9", 276.16, 273.585], ["M9", 276.16, 279.585], ["M9", 276.16, 285.585],
 ]
 # VSS: 55 bumps, 495 points
 sources.VSS = [

@@ -5,8 +5,7 @@ three straps of 2 um, 1 um apart, VDD to the east and VSS to the west. Each
 rail has a bump on every second strap of its own and every second row, on a
 43.2 um grid, and the VSS grid is offset by half a pitch in y from the VDD
 grid. The VDD row over the spine and the VSS rows beside it, which feed the
-top's logic, have a bump on every strap of their rail, and so does every
-row over the front end's strip at the west end. A bump is a 16 um pad
+top's logic, have a bump on every strap of their rail. A bump is a 16 um pad
 over the three straps, fed in nine points, three along the middle of each
 strap.
 Bumps whose pad would reach the keep-out at the south-east corner are left
@@ -28,7 +27,6 @@ WIDENED = 2.0            # grid.tcl: widened away from the partner
 COPY_STEP = 3.0          # grid.tcl: two copies beside it, 1 um apart
 COPIES = 3
 SPINE_Y = (139.86, 160.11)   # as plan.tcl places it
-STRIP_X1 = 39.312            # east end of the front end's strip, as plan.tcl places it
 MESH_X1 = 313.96             # east end of the M8 straps; grid.tcl removes the M9 copies past it
 
 
@@ -60,9 +58,8 @@ def bumps(net):
     first_x = vss_x + PAIR_STEP if net == "VDD" else vss_x + STRAP_PITCH
     first_y = (DIE[1] - 6 * BUMP_PITCH) / 2 + (0 if net == "VDD" else STRAP_PITCH)
     for y in rows(first_y):
-        for index, x in enumerate(straps(first_x, STRAP_PITCH)):
-            if index % 2 and not over_spine(y) and x >= STRIP_X1:
-                continue
+        pitch = STRAP_PITCH if over_spine(y) else BUMP_PITCH
+        for x in straps(first_x, pitch):
             beyond = net == "VDD" and x + WIDENED + (COPIES - 1) * COPY_STEP > MESH_X1
             if not in_keepout(x, y) and not beyond:
                 yield x, y
