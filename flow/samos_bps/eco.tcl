@@ -16,8 +16,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # parasitics extracted from the same database in a session of its own
-# (eco_extract.tcl)
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# (eco_extract.tcl), read for each corner: read once, they leave the fast
+# corner on estimates, which read a landing register's hold 6.7 ps better
+# than its extraction in top-landing-4
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
 report_placed $::env(REPORTS_DIR)/5_2_eco_before.rpt
 
 # The global router follows every edit from here on. Without it, the

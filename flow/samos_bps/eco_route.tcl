@@ -7,20 +7,6 @@ read_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 
-proc read_names {file} {
-  set names {}
-  if {[file exists $file]} {
-    set in [open $file]
-    foreach name [split [string trim [read $in]] "\n"] {
-      if {$name ne ""} {
-        dict set names $name 1
-      }
-    }
-    close $in
-  }
-  return $names
-}
-
 # nets to route: the ECO's, and those that earlier rounds freed
 set reroute [read_names $::env(REPORTS_DIR)/5_2_eco_nets.txt]
 set freed {}
@@ -121,15 +107,34 @@ close $held
 utl::info FLW 1218 "ECO: [llength $kept] nets held as special wiring, $boxes shapes,\
   [llength [concat {*}[dict values $patches]]] of them patches."
 
+# Spots where an earlier round's routed top broke a rule against a clock
+# wire, which stays as routed (eco_check.tcl), are blocked on their layer
+# for this round's routing only.
+set blocks {}
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set file $::env(REPORTS_DIR)/5_2_eco_blocks_$earlier.txt
+  if {![file exists $file]} continue
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $in
+}
+utl::info FLW 1228 "ECO round $round: [llength $blocks] spots beside clock wires blocked."
+
 # Pin access comes from the database (eco.tcl): the router gives none to the
 # pins of special nets, and writing its results back then stopped in
 # dbITerm::setAccessPoint (a segmentation fault).
 # A round that is not the last stops early: violations that stay are
 # usually against a kept wire, which the next round frees.
-set iterations [dict get {1 10 2 20 3 64} $round]
+set iterations [expr {$round == 1 ? 10 : ($round == 2 ? 20 : 64)}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $iterations -no_pin_access -verbose 1
 set violations [drt::detailed_route_num_drvs]
+foreach obstruction $blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 utl::info FLW 1219 "ECO round $round: $violations violations left."
 
 # Kept nets in the remaining violations are freed for the next round,

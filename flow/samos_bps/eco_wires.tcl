@@ -66,3 +66,18 @@ proc wire_signature {wire} {
   }
   return [join $codes ,]
 }
+
+# net names, one a line, as the ECO's lists hold them
+proc read_names {file} {
+  set names {}
+  if {[file exists $file]} {
+    set in [open $file]
+    foreach name [split [string trim [read $in]] "\n"] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $in
+  }
+  return $names
+}

@@ -78,7 +78,7 @@ TOP_GLOBAL_ROUTE_KEY := $(call top_hash,$(TOP_FLOW)/global_route.tcl,\
 TOP_ROUTE_KEY := $(call top_hash,,$(TOP_GLOBAL_ROUTE_KEY) $(call top_settings,detail-route))
 TOP_ECO_KEY := $(call top_hash,$(TOP_ROOT)/flow/common/report.tcl \
 	$(addprefix $(TOP_FLOW)/,eco_extract.tcl eco.tcl eco_place.tcl eco_wires.tcl eco_common.tcl clock_tree.tcl eco_route.tcl \
-	eco_release.tcl clock_slew.tcl),$(TOP_ROUTE_KEY))
+	eco_release.tcl eco_check.tcl clock_slew.tcl),$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call top_hash,$(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,pre_final_report.tcl final_report.tcl),\
 	$(TOP_ECO_KEY) $(call top_settings,finish))
 TOP_PICTURE_KEY := $(call top_hash,$(TOP_FLOW)/picture.py,$(TOP_FINAL_KEY))
@@ -180,9 +180,10 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/global-route-$(TOP_GLOBAL_
 # which sends a slow leaf back to the clock-tree stage (clock_slew.tcl), the
 # repair in place (eco.tcl),
 # the detailed routing of the nets that it changed (eco_route.tcl), and the
-# kept wires attached again (eco_release.tcl). A routing round that leaves
-# violations against kept wires frees those nets for the next one, up to
-# three rounds. A pass that routed any net is followed by a second pass on
+# kept wires attached again (eco_release.tcl), and the router's own check of
+# the result beside the routed nets (eco_check.tcl). A routing round that
+# leaves violations against kept wires, or whose check finds some, frees
+# those nets for the next one, up to eight rounds. A pass that routed any net is followed by a second pass on
 # its extracted result, because the nets routed again beside its cells
 # change their delays, which the repair could not see: in top-landing-4 a
 # landing register's input, routed again beside a hold buffer, lost 7.6 ps
@@ -193,12 +194,15 @@ define top_eco_pass
 	$(3)$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) ECO_INPUT=$(1) ECO_SPEF=$(4) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco$(2) run
 	$(3)rm -f $(TOP_REPORTS)/5_2_eco_freed_*.txt $(TOP_RESULTS)/5_2_eco_routed.odb
-	$(3)( routed=0; for round in 1 2 3; do \
+	$(3)rm -f $(TOP_REPORTS)/5_2_eco_blocks_*.txt
+	$(3)( routed=0; for round in 1 2 3 4 5 6 7 8; do \
 	  if $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl ECO_ROUND=$$round \
-	    RUN_LOG_NAME_STEM=5_2_eco$(2)_route_$$round run; then routed=1; break; fi; \
+	      RUN_LOG_NAME_STEM=5_2_eco$(2)_route_$$round run && \
+	    $(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_release.tcl RUN_LOG_NAME_STEM=5_2_eco$(2)_release_$$round run && \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_check.tcl ECO_ROUND=$$round \
+	      RUN_LOG_NAME_STEM=5_2_eco$(2)_check_$$round run; then routed=1; break; fi; \
 	  test -f $(TOP_REPORTS)/5_2_eco_freed_$$round.txt || break; \
 	done; test $$routed = 1 )
-	$(3)$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/eco_release.tcl RUN_LOG_NAME_STEM=5_2_eco$(2)_release run
 	$(3)cp $(TOP_REPORTS)/5_2_eco_nets.txt $(TOP_REPORTS)/5_2_eco$(2)_nets.txt
 endef
 
