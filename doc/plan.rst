@@ -561,19 +561,19 @@ Clock tree
 
 Inside the tile, the clock pin drives exactly one root buffer (``clock_root``), placed at the pin, and the tile's whole tree hangs below it. The top's wire to the pin then has a single load, so it is common to the launch and capture of every path inside the tile, and the reconvergence credit covers it in flat timing. At the top, each tile's clock pin has a buffer of its own beside it, so the column's net over the inner tiles drives buffers only.
 
-Clock nets above the leaves take a wide rule, and the leaves keep the default rule. At the top the rule is on M6 and M7, and in the tile on M4 and M5, where each level routes its clocks. Its width is three times the minimum, because the kit forbids wires at an even multiple of the minimum width on M4 to M7 (M4.W.3 to M7.W.3), and its spacing is twice the minimum at the top and three times in the tile, as the kit's spacing table asks beside such a wire on M4 and M5. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The tile's leaves are held to 40 um and 20 registers.
+Clock nets above the leaves take a rule of their own, and the leaves keep the default rule. At the top the rule is on M6 and M7, where the top routes its clocks, and gives twice the minimum spacing at the minimum width. The extraction rules give a wider wire the resistance per micron of a minimum one (11.8 ohm/um on M6, fitted over 1,112 routed clock nets of ``top-landing-4``), while the estimator of the clock-tree and global-route stages divides it by the rule's width. With the triple-width rule of ``top-landing-4`` the tree's long branches therefore read about half their routed resistance before routing: the branch below the register file's active-profile gate reached its registers 30.7 ps later once routed than at global route, and routing took 25.4 ps of hold at FF. In the tile the rule stays at three times the minimum width, because the kit forbids even multiples of it on M4 to M7 (M4.W.3 to M7.W.3), and at three times the minimum spacing on M4 and M5, as the kit's spacing table asks beside such a wire. The tile was signed off with it. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The tile's leaves are held to 40 um and 20 registers.
 
 The tracker's clock gates and the register file's control gate hang from one buffer of their own, so that the clock paths at the two ends of each path in the tracker's loop part only below it. Below the root they would carry the slow corner's 5% derates on every stage down to the leaves, about 30 ps on each half of the loop. No clock skew is used on purpose.
 
 Power grid
 ----------
 
-The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
+The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 and M6 straps on a 10.8 um pitch with one more pair of M5 straps just inside the east ends of the front end's rows, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). The front end's rows end 2 um short of the tiles, and on the regular pitch the last 10 um of each of their VDD rails had no via to M5, so the cells at those row ends read the top's worst drop in ``top-landing-4`` (2.11% at (36.6, 217.9) um, where the same rows read 0.3% 15 um further west). Six more VDD bumps over the strip moved that figure by 0.02%, so the drop there came from the rails and not from the bumps, and the extra pair of straps was added instead. No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail.
 
 Scan
 ----
 
-Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (about 470) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
+Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched after global placement. Each chain's share of flops is taken in groups by the clock gate that drives them: the gate with the register nearest to the chain's end comes next, and its registers follow each other nearest first. A shift path between two gates' subtrees sees their skew, and in ``top-landing-4``, whose chains took the flops in place order, 6,049 scan inputs needed hold buffers at the clock-tree stage, 70% of the pins that its hold buffers fed. The grouped chains change gate 1,116 times, and their hops add up to 46 mm against about 15 mm in place order. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (about 470) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
 
 Closure
 -------
@@ -606,7 +606,9 @@ Each stage's repair keeps the margin that the stages after it were measured to t
 
 Each margin is the larger measured loss with about a quarter added, rounded up. The global-route estimate reads slower than the routed layout, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing does not take. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps, so the hold margins are to be derived again from that run. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
 
-One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round, up to three rounds, and a violation against a clock wire fails the stage.
+One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round. The router keeps its nets clear of special wiring by the spacing rules but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6), and in ``top-landing-4`` it reported clean routes that left 35 such violations beside kept wires. So each round's result, with every wire attached again, goes through the router's own checker (``eco_check.tcl``), and a violation between a routed net and a kept one frees the kept net for the next round, or blocks the spot for the next round's routing where the other net is a clock net or the grid. A violation that the router itself leaves against a clock wire blocks its spot in the same way. The stage allows eight rounds.
+
+The repair reads the extracted parasitics at each corner. Read once, they left the fast corner on estimates, and in ``top-landing-4`` the repair read a landing register's hold 6.7 ps better than its extraction, which is how hold at FF came out at -6.0 ps after an estimate of +8.0 ps. A pass that routed any net is followed by a second pass on its extracted result, because the nets routed beside its cells, or freed by its rounds, change their delays.
 
 Every partial routing of release 1.0's ECO had stopped on a pin without access point (DRT-1231). The cells had not moved and their access points were not stale. The routed top held 49 wire ends on the long M2 bars of the D, SI and SE pins of SDFHx1 flops, and those that lay on a boundary between the router's workers left the pin linked to its net in a worker that held none of its access points. Wires held as fixed obstacles are not linked to pins, so the stopped case cannot arise, and each round routes only the changed nets instead of setting up every routed net in every worker.
 
