@@ -5,10 +5,11 @@ source $::env(TOP_FLOW_DIR)/eco_wires.tcl
 # spacing rules, but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6):
 # in top-landing-4 it reported clean routes that left 35 such violations
 # between the ECO's nets and kept wires. So the routed top, with every wire
-# attached again, goes through the router's own checker, and each violation
-# between a net routed in this round and another net frees that other net
-# for the next round. A clock net or the grid stays as it is, and the spot
-# is blocked for the next round's routing instead.
+# attached again, goes through the router's own checker, and the spot of
+# each violation between a net routed in this round and another net is
+# blocked on its layer for the next round's routing. Freeing the kept net
+# instead did not converge: each freed net, routed anew, broke the rule
+# beside other kept wires (50, then 36 violations in two rounds).
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
@@ -34,7 +35,6 @@ drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -outp
 # ECO never touched.
 set dbu [$block getDbUnitsPerMicron]
 set margin [[[ord::get_db_tech] findLayer M2] getPitch]
-set freed {}
 set blocks {}
 set found 0
 set type ""
@@ -51,20 +51,8 @@ while {[gets $in line] >= 0} {
     set ours [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
     if {![llength $ours]} continue
     incr found
-    set fixed 0
-    foreach name $nets {
-      if {[dict exists $routed $name]} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
-        set fixed 1
-      } else {
-        dict set freed $name 1
-      }
-    }
-    if {$fixed || [llength $ours] == [llength $nets]} {
-      lappend blocks [list $layer {*}[lmap value [list $x0 $y0] { expr {round($value * $dbu) - $margin} }] \
-        {*}[lmap value [list $x1 $y1] { expr {round($value * $dbu) + $margin} }]]
-    }
+    lappend blocks [list $layer {*}[lmap value [list $x0 $y0] { expr {round($value * $dbu) - $margin} }] \
+      {*}[lmap value [list $x1 $y1] { expr {round($value * $dbu) + $margin} }]]
     puts "  $type on $layer at $x0 $y0: [join $nets {, }]"
   }
 }
@@ -74,15 +62,12 @@ if {!$found} {
   utl::info FLW 1231 "ECO round $round: no violation beside the routed nets."
   exit
 }
-set out [open $::env(REPORTS_DIR)/5_2_eco_freed_$round.txt w]
-foreach name [dict keys $freed] {
-  puts $out $name
-}
-close $out
+# An empty list of freed nets lets the next round run.
+close [open $::env(REPORTS_DIR)/5_2_eco_freed_$round.txt w]
 set out [open $::env(REPORTS_DIR)/5_2_eco_blocks_$round.txt w]
-foreach spot $blocks {
+foreach spot [lsort -unique $blocks] {
   puts $out $spot
 }
 close $out
-utl::error FLW 1232 "ECO round $round: $found violations beside the routed nets; [dict size $freed] kept nets\
-  freed and [llength $blocks] spots blocked for the next round."
+utl::error FLW 1232 "ECO round $round: $found violations beside the routed nets, [llength [lsort -unique $blocks]]\
+  spots blocked for the next round."

@@ -107,9 +107,9 @@ close $held
 utl::info FLW 1218 "ECO: [llength $kept] nets held as special wiring, $boxes shapes,\
   [llength [concat {*}[dict values $patches]]] of them patches."
 
-# Spots where an earlier round's routed top broke a rule against a clock
-# wire, which stays as routed (eco_check.tcl), are blocked on their layer
-# for this round's routing only.
+# Spots where an earlier round's routed top broke a rule beside a kept or
+# clock wire (eco_check.tcl, and the router's own violations against clock
+# wires below) are blocked on their layer for this round's routing only.
 set blocks {}
 for {set earlier 1} {$earlier < $round} {incr earlier} {
   set file $::env(REPORTS_DIR)/5_2_eco_blocks_$earlier.txt
@@ -121,7 +121,7 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   }
   close $in
 }
-utl::info FLW 1228 "ECO round $round: [llength $blocks] spots beside clock wires blocked."
+utl::info FLW 1228 "ECO round $round: [llength $blocks] spots blocked."
 
 # Pin access comes from the database (eco.tcl): the router gives none to the
 # pins of special nets, and writing its results back then stopped in
@@ -243,9 +243,9 @@ close $held
 utl::info FLW 1218 "ECO: [llength $kept] nets held as special wiring, $boxes shapes,\
   [llength [concat {*}[dict values $patches]]] of them patches."
 
-# Spots where an earlier round's routed top broke a rule against a clock
-# wire, which stays as routed (eco_check.tcl), are blocked on their layer
-# for this round's routing only.
+# Spots where an earlier round's routed top broke a rule beside a kept or
+# clock wire (eco_check.tcl, and the router's own violations against clock
+# wires below) are blocked on their layer for this round's routing only.
 set blocks {}
 for {set earlier 1} {$earlier < $round} {incr earlier} {
   set file $::env(REPORTS_DIR)/5_2_eco_blocks_$earlier.txt
@@ -257,7 +257,7 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   }
   close $in
 }
-utl::info FLW 1228 "ECO round $round: [llength $blocks] spots beside clock wires blocked."
+utl::info FLW 1228 "ECO round $round: [llength $blocks] spots blocked."
 
 # Pin access comes from the database (eco.tcl): the router gives none to the
 # pins of special nets, and writing its results back then stopped in
