@@ -20,6 +20,14 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
     }
   }
 }
+# Kept nets that an earlier round's check found in a violation beside a
+# routed net stay regular routed nets (eco_check.tcl), so that the router
+# holds the routed nets to every rule against them, and may change them.
+set unheld {}
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set unheld [dict merge $unheld [read_names $::env(REPORTS_DIR)/5_2_eco_unheld_$earlier.txt]]
+}
+
 set kept {}
 set unrouted 0
 foreach net [$block getNets] {
@@ -36,10 +44,12 @@ foreach net [$block getNets] {
   if {[dict exists $reroute $name]} {
     utl::error FLW 1216 "ECO: $name is in the ECO's net list but still has its wire."
   }
-  lappend kept $net
+  if {![dict exists $unheld $name]} {
+    lappend kept $net
+  }
 }
 utl::info FLW 1217 "ECO round $round: $unrouted nets to route, [dict size $freed] of them freed by earlier\
-  rounds, [llength $kept] wires kept."
+  rounds, [llength $kept] wires kept, [dict size $unheld] routed nets left to the router."
 
 # A pass that changed no net has nothing to route.
 if {![dict size $reroute]} {

@@ -194,7 +194,7 @@ define top_eco_pass
 	$(3)$(TOP_ORFS) CORNERS="slow fast" NUM_CORES=$(TOP_ECO_CORES) ECO_INPUT=$(1) ECO_SPEF=$(4) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco$(2) run
 	$(3)rm -f $(TOP_REPORTS)/5_2_eco_freed_*.txt $(TOP_RESULTS)/5_2_eco_routed.odb
-	$(3)rm -f $(TOP_REPORTS)/5_2_eco_blocks_*.txt
+	$(3)rm -f $(TOP_REPORTS)/5_2_eco_blocks_*.txt $(TOP_REPORTS)/5_2_eco_unheld_*.txt
 	$(3)( routed=0; for round in 1 2 3 4 5 6 7 8; do \
 	  if $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl ECO_ROUND=$$round \
 	      RUN_LOG_NAME_STEM=5_2_eco$(2)_route_$$round run && \
