@@ -573,7 +573,7 @@ The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which a
 Scan
 ----
 
-Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched after global placement. Each chain's share of flops is taken in groups by the clock gate that drives them: the gate with the register nearest to the chain's end comes next, and its registers follow each other nearest first. A shift path between two gates' subtrees sees their skew, and in ``top-landing-4``, whose chains took the flops in place order, 6,049 scan inputs needed hold buffers at the clock-tree stage, 70% of the pins that its hold buffers fed. The grouped chains change gate 1,116 times, and their hops add up to 46 mm against about 15 mm in place order. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (about 470) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
+Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (about 470) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
 
 Closure
 -------

@@ -26,68 +26,17 @@ proc clock_port {iterm} {
   return ""
 }
 
-# The clock gate that drives a register's clock pin, or the clock net of an
-# ungated one. The tree is not built yet, so no buffer sits between them.
-proc clock_group {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  foreach driver [$net getITerms] {
-    if { [$driver isOutputSignal] } {
-      return [[$driver getInst] getName]
-    }
-  }
-  return [$net getName]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# Scan flops in chain order, grouped by clock gate, from the point given:
-# the gate with the register nearest to the chain's end comes next, and its
-# registers follow each other nearest first. A shift path between two gates'
-# subtrees sees their skew: in top-landing-4, whose chains took every flop in
-# place order, the clock-tree stage put hold buffers ahead of 6,049 scan
-# inputs, 70% of the pins that its hold buffers fed. Grouped so, the top's
-# chains change gate 1,116 times and their hops add up to 46 mm, against
-# about 15 mm in place order.
-proc grouped_chain {flops start} {
-  set groups {}
+# Scan flops in chain order: bands of rows from north to south, each band
+# walked in the opposite direction to the one before.
+proc serpentine {flops band} {
+  set keyed {}
   foreach flop $flops {
-    dict lappend groups [clock_group $flop] $flop
+    lassign [$flop getLocation] x y
+    set row [expr {-($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? $x : -$x}] $flop]
   }
-  set order {}
-  set current $start
-  while {[dict size $groups]} {
-    set nearest ""
-    dict for {name members} $groups {
-      foreach flop $members {
-        set gap [distance [$flop getLocation] $current]
-        if {$nearest eq "" || $gap < $nearest} {
-          set nearest $gap
-          set next $name
-        }
-      }
-    }
-    set members [dict get $groups $next]
-    dict unset groups $next
-    while {[llength $members]} {
-      set nearest ""
-      set index 0
-      foreach flop $members {
-        set gap [distance [$flop getLocation] $current]
-        if {$nearest eq "" || $gap < $nearest} {
-          set nearest $gap
-          set pick $index
-        }
-        incr index
-      }
-      set flop [lindex $members $pick]
-      lappend order $flop
-      set current [$flop getLocation]
-      set members [lreplace $members $pick $pick]
-    }
-  }
-  return $order
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 2 }]
 }
 
 # Chain flops from the net that a scan input drives; the last QN goes to the
@@ -153,6 +102,8 @@ proc off_synchronizer_end {flops} {
 source $::env(TOP_FLOW_DIR)/spine.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(4.32 * $dbu)}]
 
 # scan flops by clock
 set main {}
@@ -196,9 +147,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set first [expr {$chain * $count / 16}]
   set last [expr {($chain + 1) * $count / 16 - 1}]
-  set box [[$tile findITerm scan_out] getBBox]
-  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set share [grouped_chain [lrange $main $first $last] $start]
+  set share [serpentine [lrange $main $first $last] $band]
   set share [off_synchronizer_end $share]
   stitch $share [[$tile findITerm scan_out] getNet] $onward
   if { [string match *dbBTerm* $onward] } {
@@ -207,7 +156,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   utl::info FLW 952 "Scan chain $chain: tile $chain, then [llength $share] flops."
 }
 
-set config [off_synchronizer_end [grouped_chain $config [pin_center [$block findBTerm scan_cfg_in]]]]
+set config [off_synchronizer_end [serpentine $config $band]]
 set port [$block findBTerm scan_cfg_in]
 if { [port_inner_net $port] eq [$port getNet] } {
   port_buffer $block $port BUFx2_ASAP7_75t_R
