@@ -104,8 +104,8 @@ The figures of release 1.0 stand in the table above. Those below come from `top-
 - The routed clock-tree slew check failed in `top-landing-4`: three pins of one register-file leaf read 81.8 ps at TT against 50, on a BUFx4 whose route detours far beyond its span in the west strip, so that run has to go back to the clock-tree stage. The tracker's branch buffer reaches its radius gates at 176 ps, because the table gates, which the loop does not need on that buffer, placed themselves 116 um away. Everything after the check in `top-landing-4` was run with the limit raised, to read the ECO and sign-off, and is not a valid result.
 - Routing took 25.4 ps of hold at FF in `top-landing-4`, more than the 16 ps margin of the stages before it, so the ECO added 176 hold buffers, and hold at FF then read -6.0 ps after the final extraction on tile 15's landing register. The clock-tree stage's 16 ps margin cost 10,890 hold buffers.
 - The sign-off of `top-landing-4`, run for reading only, failed DRC on 31 corner-to-corner spacing violations on M2 and M3 between nets that the ECO routed and the wires that it held as obstacles, the static drop on VDD (2.11% against 2.0%, in the west strip by the register file), and slew on one `scan_en` tree buffer (503 ps against 320). The levels check failed because the tile was signed off in a checkout without the top's RTL change, and the record check on figures that changed with the design. Flat timing read the same hold miss (-5.8 ps out of tile 15), and flat hold inside the tiles at FF was not read apart from the netlist's worst, so the 5 ps target there is not shown.
-- The ECO stage's independent DRC check by the router's own checker flags 589 items on an untouched routed database that the router calls clean, so only the sign-off DRC judges the ECO's layout. Its resize check and its clock-wire and kept-wire checks have not been seen to fail on a real run.
-- The wide clock rule is three times the minimum width, not two, because the kit forbids widths at an even multiple of the minimum on M4 to M7. Global routing dropped it on 168 nets to clear congestion.
+- The ECO stage's router left corner-spacing violations beside special wiring, which it does not check. Its result now goes through the router's own checker after each round (`eco_check.tcl`), and a kept net in a violation beside a routed net stays a regular routed net in the next round. On `top-landing-4`'s routed top this converged in eight rounds of about 6 minutes at 6 threads (`runs/top-landing-5.rst`), which is over the ECO's 20 minutes, and sign-off's DRC has not been run on a layout that it produced. The resize check and the clock-wire and kept-wire checks of the stage have not been seen to fail on a real run.
+- The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
 - With `test_mode` high (scan capture) the restructured tracker loads each ring's own update where the frozen one loaded the decided ring's into all eight, so the equivalence proof holds `test_enable` low and covers mission mode only.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
