@@ -282,3 +282,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 67,924 after the ECO
      - 8,657.9 of top cells
      - top-landing-4.rst
+   * - ``top-landing-5``
+     - top
+     - e9fc4a0, RTL of 84bff51
+     - global route, stopped in its hold repair
+     - -89.7
+     - -
+     - -72.9
+     - 0
+     - -
+     - -
+     - -
+     - top-landing-5.rst

@@ -1,7 +1,7 @@
 Top: the causes behind top-landing-4's misses, and a run stopped at global route
 ===============================================================================
 
-``top-landing-4`` (``runs/top-landing-4.rst``) left hold at FF at -6.0 ps after its ECO, a routed leaf at 81.8 ps of clock-pin slew, 31 corner-spacing violations beside the ECO's nets, 2.11% of static drop on VDD and one ``scan_en`` slew of 503 ps. Each was traced on that run's databases, in scratch sessions that read them and changed nothing, before any fix went into the flow. Run ``top-landing-5`` then built the top from placement on the RTL of 84bff51 with the first set of fixes, in the build folder of the earlier runs, and was stopped in global routing. The figures below name the database that they come from.
+``top-landing-4`` (``runs/top-landing-4.rst``) left hold at FF at -6.0 ps after its ECO, a routed leaf at 81.8 ps of clock-pin slew, 31 corner-spacing violations beside the ECO's nets, 2.11% of static drop on VDD and one ``scan_en`` slew of 503 ps. Each was traced on that run's databases, in scratch sessions that read them and changed nothing. Run ``top-landing-5`` then built the top from placement on the RTL of 84bff51 with the flow of e9fc4a0, in the build folder of the earlier runs, and was stopped in global routing. The figures below name the database that they come from.
 
 Causes
 ------
