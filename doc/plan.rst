@@ -604,7 +604,7 @@ Each stage's repair keeps the margin that the stages after it were measured to t
      - 0.4 ps on release 1.0's routed top, 7.6 ps in ``top-landing-4`` (+1.6 to -6.0 ps on a tile's landing register, whose input net the ECO routed anew), which the repair did not see, since it read the fast corner on estimated parasitics
      - 8 ps
 
-Each margin is the larger measured loss with about a quarter added, rounded up. The global-route estimate reads slower than the routed layout, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing does not take. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree), so the margins stand until a routed top on the spaced rule measures the loss again. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
+Each margin is the larger measured loss with about a quarter added, rounded up. The global-route estimate reads slower than the routed layout, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing does not take. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree), and on the spaced rule routing took 2.2 ps of hold at FF and no setup in ``top-landing-6``, so the margins stand. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
 
 One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round. The router keeps its nets clear of special wiring by the spacing rules but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6), and in ``top-landing-4`` it reported clean routes that left 35 such violations beside kept wires. So each round's result, with every wire attached again, goes through the router's own checker (``eco_check.tcl``), and a kept net in a violation beside a routed net stays a regular routed net in the next round, which the router then holds to every rule and may change. On ``top-landing-4``'s routed top, freeing such nets to be routed anew did not converge, because each freed net broke the rule beside other kept wires (50, then 36 violations in two rounds), and blocking the violations' spots left the router 9 violations that it could not remove. Where the other net is a clock net or the grid, which stay as they are, the spot is blocked for the next round's routing, and so is the spot of a violation that the router itself leaves against a clock wire. The stage allows eight rounds.
 

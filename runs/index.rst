@@ -294,3 +294,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - -
      - -
      - top-landing-5.rst
+   * - ``top-landing-6``
+     - top
+     - 023173d, RTL of 84bff51
+     - detailed route; routed clock slew check failed (86.4 ps)
+     - +0.4
+     - 0
+     - +2.7
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - top-landing-5.rst

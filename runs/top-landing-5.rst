@@ -72,7 +72,16 @@ The ECO stage of the flow as changed was run on ``top-landing-4``'s routed datab
      - 50, 20, 7, 7, 1, 0
      - clean after eight rounds of about 6 minutes each
 
-The third treatment is the flow's. Eight rounds at 6 threads took about 50 minutes, against the 20 minutes that the ECO stage has, so the ECO needs fewer added cells or fewer rounds. Its second pass and the final database of that copy were not read for lack of time, and sign-off's DRC was not run on it.
+The third treatment is the flow's. Eight rounds at 6 threads took about 50 minutes, against the 20 minutes that the ECO stage has, so the ECO needs fewer added cells or fewer rounds. The second pass then read the first pass's extracted result at each corner:
+
+.. code-block:: text
+
+   slow     setup WNS      4.1 ps  TNS        0.0 ps  hold WNS     13.3 ps   (first pass estimated +6.5 ps setup)
+   fast     setup WNS    246.1 ps  TNS        0.0 ps  hold WNS      0.4 ps   (first pass estimated +8.0 ps hold)
+   [INFO FLW-1209] ECO: 12 cells added.
+   [INFO FLW-1213] ECO: 18 nets to route again (6 had wires), 67877 wires kept.
+
+Its first try left a net unrouted after a clean routing round (FLW-1226), because the routing sessions had taken the kept nets' global routes off and written the database without them, so a kept net freed in the second pass had none. They are now put back before each routing session writes its database, and the second pass then routed clean in three rounds (2 violations found by the check after the second, none after the third). Neither pass's result went through the final stage or sign-off's DRC, for lack of time.
 
 Run top-landing-5
 -----------------
@@ -107,7 +116,42 @@ Run top-landing-5
 
 The chains grouped by clock gate cut the hold buffers of the clock-tree stage by a third, but their hops added up to 46 mm of placement distance against about 15 mm in place order, and global routing carried 47 mm more wire than in ``top-landing-4``. Its congestion report lists overflowed cells at (19 to 21, 229 to 233) um in the register file, crossed by the root nets of the ring gates' subtrees. The stopped hold path runs between two registers of one ring gate, read +43.6 ps at FF on the clock-tree stage's estimate, and -72.9 ps on global routes, with the launch and capture branches parting below that gate's root buffer. The global-route stage had run for 110 minutes, against 44 in ``top-landing-4``, when the run was stopped in its hold repair, since a routed database from it would miss setup by far more than the ECO can repair. Which of the changes made global routing miss was not separated. The scan grouping, which added the wire to the congested rows, was taken back, and ``top-landing-6`` repeats the run with the chains in place order.
 
+Run top-landing-6
+-----------------
+
+``top-landing-6`` repeated the run from placement with the chains in place order (flow of 023173d), and was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at SS, FF
+     - notes
+   * - clock tree
+     - +15.5 ps
+     - +18.1, +16.0 ps
+     - 12,172 hold buffers; tracker +15.5 ps on ``track_shift``
+   * - global route
+     - +0.0 ps
+     - +14.5, +4.9 ps
+     - no overflow, 550.7 mm of wire, 1,721 hold buffers added, 52.8 minutes
+   * - detailed route, extracted
+     - +0.4 ps
+     - +12.6, +2.7 ps
+     - 0 violations, 45.4 minutes
+
+Routing took 2.2 ps of hold at FF and no setup, against 25.4 ps of hold and 19.5 ps of setup in ``top-landing-4``, so the clock rule's width was the cause of that loss. The global-route stage stopped its hold repair at +4.9 ps, short of its 16 ps margin. The routed clock-tree slew check failed again, on the register file's leaves:
+
+.. code-block:: text
+
+   86.4  u_regfile/g_profile[1].g_ring[6].radius_word[11]$_DFF_P_/CLK register clock_delay_1224_net  BUFx4_ASAP7_75t_L  5
+   85.1  u_regfile/g_profile[1].g_ring[4].radius_word[11]$_DFF_P_/CLK register clock_delay_1217_net  BUFx4_ASAP7_75t_L  5
+   [ERROR FLW-1129] Clock slew: 16 leaf pins over 50.0 ps at typical, worst 86.4 ps at u_regfile/g_profile[1].g_ring[6].radius_word[11]$_DFF_P_/CLK.
+
+The slow leaves are driven by the BUFx4 delay buffers that the clock-tree stage puts ahead of early groups of registers, in the register file's congested rows, as in ``top-landing-4``. The tracker's branch buffer reached its radius gates at 152.8 ps. The run goes back to the clock-tree stage for those leaves, so its ECO, final stage and sign-off were not run.
+
 Not run
 -------
 
-No detailed routing, ECO, final database, sign-off or own check was run on ``top-landing-5``. The new straps' effect on the drop, and the clock rule's effect on the hold that routing takes, have not been measured on a routed top.
+No ECO, final database, sign-off or own check was run on ``top-landing-5`` or ``top-landing-6``. The new straps' effect on the drop has not been measured.

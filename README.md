@@ -33,7 +33,7 @@ Every figure comes from run `release-1.0`: one `make signoff` on a clean clone o
 
 This is release 1.0, at commit 5d3828a, with the RTL frozen at commit a913b55, and it is not signed off. The tile gives SIGNOFF PASS (28 checks). The top gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, IR drop, electrical, hold, clocks, levels and mutants among them, and setup at SS misses by 3.4 ps on 4 endpoints in the radius tracker's loop. Flat timing across the hierarchy reads the same miss and fails for it. The scan shift, four-state, power and clock-gate checks pass, and each check rejects its bad case. `make handoff` wrote both levels' views and the power report from the release run's databases. The run record is `runs/release-1.0.rst`, and `runs/index.rst` lists every run.
 
-Since release 1.0 the tracker's logic, the clock trees, the margins of each stage and the ECO have been changed at the causes that release 1.0 showed, and no release has been made of them yet. The RTL is frozen again at commit 84bff51: the radius tracker's decision cycle ends at the ring register and the ring's constants and phase offset are selected from copies captured in the decision cycle, which `make check-equiv` proves equivalent to the frozen design at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer, and the tile gives SIGNOFF PASS with hold +9.1 ps at FF (`runs/tile-route-3.rst`). The top was built once on these changes (`runs/top-landing-4.rst`): setup at SS passed at sign-off with +8.8 ps, and the ECO stage changed 178 cells and routed 358 nets in 11.9 minutes with every other wire kept. That run failed the routed clock-tree slew check, which sends it back to the clock-tree stage, and its sign-off, run for reading only, gave SIGNOFF FAIL on hold at FF, the clock-pin slew, DRC, IR drop and slew, as the open items below say. The causes of those failures were then traced on that run's databases (`runs/top-landing-5.rst`): the clock rule's width, which the estimates counted and the extraction did not, took the hold that routing lost, the ECO read the fast corner on estimated parasitics, the VDD drop sat at row ends without a via to M5, and the router left corner-spacing violations beside the wires that the ECO held as special wiring. The flow was changed at each cause, and the ECO's rounds, with the router's own check after each, converged on that run's routed top. The top has not been routed on these changes yet: `top-landing-5`, which also grouped the scan chains by clock gate, missed setup by 90 ps at global route and was stopped there, and the grouping was taken back. One `make signoff` from an empty build folder, and `signoff run --release` at both levels, have not been run on these changes.
+Since release 1.0 the tracker's logic, the clock trees, the margins of each stage and the ECO have been changed at the causes that release 1.0 showed, and no release has been made of them yet. The RTL is frozen again at commit 84bff51: the radius tracker's decision cycle ends at the ring register and the ring's constants and phase offset are selected from copies captured in the decision cycle, which `make check-equiv` proves equivalent to the frozen design at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer, and the tile gives SIGNOFF PASS with hold +9.1 ps at FF (`runs/tile-route-3.rst`). The top was built once on these changes (`runs/top-landing-4.rst`): setup at SS passed at sign-off with +8.8 ps, and the ECO stage changed 178 cells and routed 358 nets in 11.9 minutes with every other wire kept. That run failed the routed clock-tree slew check, which sends it back to the clock-tree stage, and its sign-off, run for reading only, gave SIGNOFF FAIL on hold at FF, the clock-pin slew, DRC, IR drop and slew, as the open items below say. The causes of those failures were then traced on that run's databases (`runs/top-landing-5.rst`): the clock rule's width, which the estimates counted and the extraction did not, took the hold that routing lost, the ECO read the fast corner on estimated parasitics, the VDD drop sat at row ends without a via to M5, and the router left corner-spacing violations beside the wires that the ECO held as special wiring. The flow was changed at each cause, and the ECO's rounds, with the router's own check after each, converged on that run's routed top. `top-landing-5`, which also grouped the scan chains by clock gate, missed setup by 90 ps at global route and was stopped there, and the grouping was taken back. `top-landing-6` then routed the top on these changes with setup +0.4 ps at SS and hold +2.7 ps at FF after extraction, routing having taken 2.2 ps of hold instead of 25.4, but its routed clock-tree slew check failed on register-file leaves (86.4 ps at TT), so it goes back to the clock-tree stage, and its ECO and sign-off were not run. One `make signoff` from an empty build folder, and `signoff run --release` at both levels, have not been run on these changes.
 
 ## Using the repository
 
@@ -101,8 +101,8 @@ The tile reached its views after 39 minutes and the top's flow took 179 minutes 
 The figures of release 1.0 stand in the table above. Those below come from `top-landing-4` (the top on the RTL of 84bff51) and `tile-route-3` unless a line says otherwise.
 
 - Release 1.0's setup miss at SS (-3.4 ps in the tracker's loop) is open until a release run closes it. In `top-landing-4` the tracker keeps +8.8 ps after the ECO, but 16.1 ps after the clock-tree stage against the plan's 40 ps. Its worst path runs from `u_regfile/track_shift` into the radius update, and the register file's control gate sits deeper in the tree than the radius gates.
-- The routed clock-tree slew check failed in `top-landing-4`: three pins of one register-file leaf read 81.8 ps at TT against 50, so that run has to go back to the clock-tree stage. The leaf's seven registers lie within 4.4 by 13.4 um, and its route took 88 um of wire, some of it outside its global-route guides, in the congested rows of the register file (`runs/top-landing-5.rst`). No change aimed at that congestion has been made yet. The tracker's branch buffer reaches its radius gates at 176 ps, because the table gates, which the loop does not need on that buffer, placed themselves 116 um away. Everything after the check in `top-landing-4` was run with the limit raised, to read the ECO and sign-off, and is not a valid result.
-- Routing took 25.4 ps of hold at FF in `top-landing-4`, because the estimates divided the triple-width clock rule's resistance by its width and the extraction did not. The rule now keeps the minimum width. The ECO then added 176 hold buffers and hold at FF read -6.0 ps after the final extraction on tile 15's landing register, because the ECO read the fast corner on estimated parasitics and did not see what its own rerouting took from that register's input. It now reads each corner's parasitics and makes a second pass on its extracted result. Neither change has been measured on a routed top.
+- The routed clock-tree slew check failed in `top-landing-4`: three pins of one register-file leaf read 81.8 ps at TT against 50, so that run has to go back to the clock-tree stage. The leaf's seven registers lie within 4.4 by 13.4 um, and its route took 88 um of wire, some of it outside its global-route guides, in the congested rows of the register file (`runs/top-landing-5.rst`). `top-landing-6` failed the same check on 16 pins, worst 86.4 ps, on leaves driven by the tree's BUFx4 delay buffers in the same rows. No change aimed at that congestion has been made yet. The tracker's branch buffer reaches its radius gates at 176 ps, because the table gates, which the loop does not need on that buffer, placed themselves 116 um away. Everything after the check in `top-landing-4` was run with the limit raised, to read the ECO and sign-off, and is not a valid result.
+- Routing took 25.4 ps of hold at FF in `top-landing-4`, because the estimates divided the triple-width clock rule's resistance by its width and the extraction did not. The rule now keeps the minimum width. The ECO then added 176 hold buffers and hold at FF read -6.0 ps after the final extraction on tile 15's landing register, because the ECO read the fast corner on estimated parasitics and did not see what its own rerouting took from that register's input. It now reads each corner's parasitics and makes a second pass on its extracted result. On the spaced rule, routing took 2.2 ps of hold at FF in `top-landing-6`, and the global-route stage left hold at +4.9 ps, short of its 16 ps margin.
 - The sign-off of `top-landing-4`, run for reading only, failed DRC on 31 corner-to-corner spacing violations on M2 and M3 between nets that the ECO routed and the wires that it held as obstacles, the static drop on VDD (2.11% against 2.0%, at the east ends of the front end's rows, whose last 10 um of VDD rail had no via to M5), and slew on one `scan_en` tree buffer (503 ps against 320, behind a net routed in 261 um for a span of 51 um). A pair of M5 straps now runs inside those row ends, and its effect on the drop has not been measured. The levels check failed because the tile was signed off in a checkout without the top's RTL change, and the record check on figures that changed with the design. Flat timing read the same hold miss (-5.8 ps out of tile 15), and flat hold inside the tiles at FF was not read apart from the netlist's worst, so the 5 ps target there is not shown.
 - The ECO stage's router left corner-spacing violations beside special wiring, which it does not check. Its result now goes through the router's own checker after each round (`eco_check.tcl`), and a kept net in a violation beside a routed net stays a regular routed net in the next round. On `top-landing-4`'s routed top this converged in eight rounds of about 6 minutes at 6 threads (`runs/top-landing-5.rst`), which is over the ECO's 20 minutes, and sign-off's DRC has not been run on a layout that it produced. The resize check and the clock-wire and kept-wire checks of the stage have not been seen to fail on a real run.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
