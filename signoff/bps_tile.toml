@@ -17,6 +17,9 @@ sdc = ["constraints/bps_tile_shift.sdc"]
 # power from the top's full-load workload, on the tile that it names
 [power]
 workload = "test=workload"
+# full load only: reset, register writes and the pipeline fill are left out
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

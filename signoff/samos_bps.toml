@@ -20,6 +20,9 @@ sdc = ["constraints/samos_bps_shift.sdc"]
 # points are printed by flow/samos_bps/bumps.py.
 [power]
 workload = "test=workload"
+# full load only: reset, register writes and the pipeline fill are left out
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 # VDD: 56 bumps, 504 points
 sources.VDD = [
   ["M9", 10.96, 14.385], ["M9", 10.96, 20.385], ["M9", 10.96, 26.385], ["M9", 13.96, 14.385],
