@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.0, at commit 5d3828a. The macro is not signed off: the views are written from the best routed databases, which ``make signoff`` rebuilt from an empty build folder in run ``release-1.0``, and the open items stand in the README's list of open items and in ``signoff/pending``.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.1, at commit 6fe8d2b. The views are written from the final databases that ``make signoff`` built from an empty build folder in run ``release-1.1``, which gave SIGNOFF PASS at both levels. The top misses its share of the static drop at full load (Static IR drop), so the macro is not fit for integration on that count, and the other targets that the release does not meet stand in the README's list of open items.
 
 Outline
 -------
@@ -145,7 +145,7 @@ The macro is fed at bumps on M9, each a 16 um pad over the three straps of its n
 Static IR drop
 --------------
 
-The specification allows a static drop of 2.5% on each rail, split as 0.5% in the tile and 2.0% at the top, since the drops of the two levels add. The drop is read by sign-off at the power of the full-load workload at TT, from the bump points above.
+The specification allows a static drop of 2.5% on each rail, split as 0.5% in the tile and 2.0% at the top, since the drops of the two levels add. The drop is read by sign-off at TT, from the bump points above, at the power of the full-load workload over the bench's load window (1290 to 3555 ns), after reset, the register writes and the pipeline fill. The top does not meet its share at full load.
 
 .. list-table::
    :header-rows: 1
@@ -156,23 +156,25 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
      - run
    * - tile
      - 0.5%
-     - VDD 0.21%, VSS 0.16%
-     - ``tile-route-2``
+     - VDD 0.28%, VSS 0.26% (9.1 mW)
+     - ``release-1.1``
    * - top
      - 2.0%
-     - VDD 1.68%, VSS 1.73%
-     - ``top-landing-2``
+     - VDD 2.91%, VSS 2.83% (174.5 mW with the tiles), not met
+     - ``release-1.1``
    * - sum
      - 2.5%
-     - VDD 1.89%, VSS 1.89%
-     - the two runs
+     - VDD 3.19%, VSS 3.09%, not met
+     - ``release-1.1``
 
-The top's drop builds up on M1 in the spine between x = 107 and 130 um, under the symbol delay line and the tiles' clock branch, and under the tiles farthest from a bump of their rail.
+The figures were read by ``signoff run --only power,ir`` on the release run's layout with the load window set. The release run itself read the drop at the power averaged over the whole workload run (114.4 mW), VDD 1.94% and VSS 1.95% at the top and 0.23% and 0.17% in the tile, and passed on them. The top's drop comes from its own current: with the tiles at their whole-run power it reads within 0.003 points of the figures above.
+
+The top's drop builds up on M1 in the spine between x = 107 and 130 um, under the symbol delay line and the tiles' clock branch, and under the tiles farthest from a bump of their rail. The worst points are clock buffers of the symbol delay line, at (129.8, 150.9) um on VDD and (117.6, 150.1) um on VSS at full load.
 
 Power
 -----
 
-Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (``power-final``, on the databases of ``top-landing-2`` after its ECO):
+Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (the hand-off's power report of ``release-1.1``):
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +185,22 @@ Standard-cell power at TT, with the testbench's activity on the final netlists a
      - macro
      - against full load
    * - full load, every tile at one symbol per cycle
-     - 24.4 mW
-     - 143.8 mW
-     - 168.2 mW
+     - 28.6 mW
+     - 144.4 mW
+     - 173.1 mW
      - 100%
    * - idle, clocks running
+     - 2.3 mW
      - 2.7 mW
-     - 2.5 mW
-     - 5.2 mW
-     - 3.1% (limit 15%)
+     - 5.0 mW
+     - 2.9% (limit 15%)
    * - 16APSK at half rate on eight tiles
-     - 13.9 mW
-     - 37.4 mW
-     - 51.2 mW
-     - 30.5% (limit 45%)
+     - 16.0 mW
+     - 37.6 mW
+     - 53.6 mW
+     - 31.0% (limit 45%)
 
-The IR drop above is read at the full-load figure. The hand-off's power report (``make handoff``) gives the same figures for the databases that it hands over.
+The hand-off's power report (``make handoff``) gives these figures for the databases that it hands over. Its window opens once the pipeline is full (1241 to 3493 ns of the netlist run), and sign-off's IR figures above were read over its own load window of the same workload (174.5 mW against 173.1 mW here).
 
 Clocks
 ------
@@ -225,12 +227,12 @@ Clocks
      - 27 ps and 10 ps
      - asynchronous to ``clk``
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (57.5 ps at worst in ``top-landing-2`` after its ECO). The mean insertion delay from the ``clk`` pin to the top's registers is 530.5 ps at SS, 389.7 ps at TT and 309.9 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (54.7 ps at worst in ``release-1.1``). The mean insertion delay from the ``clk`` pin to the top's registers is 585.4 ps at SS, 439.2 ps at TT and 354.8 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 30.7 ps at SS in ``top-landing-2`` after its ECO). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 34.0 ps at SS in ``release-1.1``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +327,7 @@ Mission mode holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1,
      - ``clk_cfg``
      - the ``clk_cfg`` flops
 
-In ``top-closure-1`` the scan shift check found 2,558 flops in the tile's chain and 48,220 scan flops in the seventeen chains. The landing stage of the tile minima adds flops to the top's shares since then, so the chain lengths of the hand-off are those of the scan shift check (``make CHECK_STAGE=final check-scan``) on its databases.
+In ``release-1.1`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 in each of the chains 0 to 15 (the tile's and 483 of the top's ``clk`` flops) and 87 in the configuration chain, 48,743 scan flops in all, shifted in 3,297 cycles at 10 ns.
 
 Views
 -----
@@ -379,4 +381,5 @@ What was not checked
 - The mode SDCs source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference, so a chip-level timer needs that file or a reference pin of its own for each clock.
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is timed in no mode.
 - Current density and dynamic drop are not analysed. Only the static drop per rail is.
-- The tile's Liberty gives its inputs no slew limit. Its checks carry the SDC's 5% derate, so a chip that times the macro with another derate needs views written again, and input transitions above the kit's 320 ps index are extrapolated. The views agree with flat timing of the tile within 2 ps at each corner (run ``tile-views-1``).
+- The tile's Liberty gives its inputs no slew limit. Its checks carry the SDC's 5% derate, so a chip that times the macro with another derate needs views written again, and input transitions above the kit's 320 ps index are extrapolated. The views agree with flat timing of the routed tile within 0.7 ps at each corner (run ``tile-route-3``), and with flat timing of the top on the worst paths across the tile boundary within 0.6 ps (run ``release-1.1``), once both take the same reference pin for the port budgets.
+- The SDC's port budgets count from the register clock pin nearest the mean arrival. A flat timer that sees the tiles' registers picks another pin than a timer that reads the tile's views, and on the paths from ``scan_in`` into the tiles that moved hold at FF by 9.9 ps (``release-1.1``).

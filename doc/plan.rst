@@ -577,38 +577,48 @@ The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which a
 Scan
 ----
 
-Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (about 470) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
+Every flop but the first two of each reset synchronizer is swapped for a muxed scan flop (SDFH) by script after the floorplan, and the chains are stitched by location after global placement. Each tile has one chain of 2,558 flops. Top chain i runs from ``scan_in[i]`` through tile i's chain and then its share of the top's ``clk`` flops (483 in ``release-1.1``) to ``scan_out[i]``, as the RTL wires the tile's scan pins, so the chains match the RTL from placement on. The 87 ``clk_cfg`` flops form their own chain. No chain ends on a synchronizer's first stage, and no chain mixes clocks, so no lockup latch is needed. ``scan_en`` reaches the scan flops through a buffer tree of its own, built in placement, since the flow's timing holds it at 0 and would otherwise leave the port driving every flop. The scan flops have only an inverted output, so each chain inverts at every stage.
 
 Closure
 -------
 
 Each fix is made in the stage it belongs to, and the top is routed once. Placement builds the ``scan_en`` tree, repairs slew and load with the scan and test enables live, and repairs setup before legalization. The clock-tree stage gives the tracker's clock gates their common buffer with a buffer below it for each group of gates, moves the register file's control gate one stage ahead of it, delays early registers to the mean, balances the tiles' branch against the mean of the top's registers, splits leaves that the edits have spread, upsizes the drivers of slow register clock pins or buffers the registers below a slow clock gate, repairs setup and hold at both corners, and gives the registers of the radius tracker's loop the SLVT flavour without changing their footprint. Global routing repairs again on its parasitics. No grid is drawn and no clock net is split, edited or rerouted after routing.
 
-Each stage's repair keeps the margin that the stages after it were measured to take. The figures below are the worst losses from each stage's repair to the extracted routed database before the ECO, in ``top-landing-2`` and ``top-landing-3``.
+Each stage's repair keeps the margin that the stages after it were measured to take. The figures below are the changes of the worst slack from each stage's repair to the extracted routed database before the ECO, in ``top-landing-2`` and ``top-landing-3`` (the RTL of a913b55) and in ``top-landing-6``, ``-7`` and ``-8`` (the RTL of 84bff51, with the spaced clock rule). A minus sign is a loss.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - measured loss to the routed top
+     - ``top-landing-2``, ``-3``
+     - ``top-landing-6``, ``-7``, ``-8``
      - repair margin
    * - clock tree, setup at SS
-     - 11.5 ps (+0.3 to -11.2) and 7.7 ps (+0.2 to -7.5)
+     - -11.5 ps (+0.3 to -11.2), -7.7 ps (+0.2 to -7.5)
+     - -15.1 ps (+15.5 to +0.4), -22.8 ps (+19.8 to -3.0), -12.9 ps (+16.1 to +3.2)
      - 15 ps
-   * - clock tree and global route, hold at FF
-     - 12.5 ps (+10.0 to -2.5) and 10.6 ps (+10.0 to -0.6)
-     - 16 ps
    * - global route, setup at SS
-     - a gain of 8.4 and 12.3 ps (-19.6 to -11.2, -19.8 to -7.5)
+     - +8.4 ps (-19.6 to -11.2), +12.3 ps (-19.8 to -7.5)
+     - +0.4 ps (0.0 to +0.4), -3.0 ps (0.0 to -3.0), +3.2 ps (0.0 to +3.2)
      - 0 ps
+   * - clock tree, hold at FF
+     - -12.5 ps (+10.0 to -2.5), -10.6 ps (+10.0 to -0.6)
+     - -13.3 ps (+16.0 to +2.7), -11.8 ps (+16.0 to +4.2), -15.5 ps (+16.0 to +0.5)
+     - 16 ps
+   * - global route, hold at FF
+     - -
+     - -2.2 ps (+4.9 to +2.7), -5.4 ps (+9.6 to +4.2), -1.9 ps (+2.4 to +0.5)
+     - 16 ps
    * - ECO, setup at SS
-     - 0.1 ps and none when only the changed nets are routed (release 1.0's routed top, ``top-landing-4``), 8.4 and 11.3 ps when every signal net was
+     - 8.4 and 11.3 ps when every signal net was routed again
+     - 0.1 ps and none when only the changed nets are routed (release 1.0's routed top, ``top-landing-4``); in ``top-landing-8`` the extraction after the ECO equalled its repair's estimate (+5.7 ps)
      - 5 ps
    * - ECO, hold at FF
-     - 0.4 ps on release 1.0's routed top, 7.6 ps in ``top-landing-4`` (+1.6 to -6.0 ps on a tile's landing register, whose input net the ECO routed anew), which the repair did not see, since it read the fast corner on estimated parasitics
+     - 0.4 ps on release 1.0's routed top
+     - 7.6 ps in ``top-landing-4`` (+1.6 to -6.0 ps on a tile's landing register, whose input net the ECO routed anew), which the repair did not see, since it read the fast corner on estimated parasitics; a gain of 0.2 ps in ``top-landing-8`` (+8.4 to +8.6 ps), with each corner's extraction read
      - 8 ps
 
-Each margin is the larger measured loss with about a quarter added, rounded up. The global-route estimate reads slower than the routed layout, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing does not take. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree), and on the spaced rule routing took 2.2 ps of hold at FF and no setup in ``top-landing-6``, so the margins stand. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
+Each margin is the larger loss of the first runs with about a quarter added, rounded up. Setup is repaired again at global route, so the clock tree's setup margin only keeps that repair small, and the loss that reaches the ECO is the one from global route. The global-route estimate read slower than the routed layout in four of five runs, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing mostly does not take. ``top-landing-7`` lost 3.0 ps there, on the minimum tree's column compare, which the ECO's margin of 5 ps covers. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree). On the spaced rule routing took 1.9 to 5.4 ps of hold at FF, so the margins stand, but the global-route stage's hold repair stops short of its 16 ps (+2.4 ps at FF in ``top-landing-8``), and the ECO then adds the hold buffers that the margin was to make unneeded (26 in ``top-landing-8``). The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
 
 One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round. The router keeps its nets clear of special wiring by the spacing rules but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6), and in ``top-landing-4`` it reported clean routes that left 35 such violations beside kept wires. So each round's result, with every wire attached again, goes through the router's own checker (``eco_check.tcl``), and a kept net in a violation beside a routed net stays a regular routed net in the next round, which the router then holds to every rule and may change. On ``top-landing-4``'s routed top, freeing such nets to be routed anew did not converge, because each freed net broke the rule beside other kept wires (50, then 36 violations in two rounds), and blocking the violations' spots left the router 9 violations that it could not remove. Where the other net is a clock net or the grid, which stay as they are, the spot is blocked for the next round's routing, and so is the spot of a violation that the router itself leaves against a clock wire. The stage allows eight rounds.
 

@@ -330,3 +330,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 68,736 after the ECO
      - 8,791.3 of top cells
      - top-landing-7.rst
+   * - ``release-1.1``
+     - both
+     - 6fe8d2b, RTL of 84bff51
+     - GDS of both levels from an empty build folder by ``make signoff``, whole sign-off at each level (SIGNOFF PASS), own checks, hand-off, ``--release`` at both levels
+     - +5.7 (tile +13.8)
+     - 0 (tile 0)
+     - +8.6 (tile +9.1)
+     - 0
+     - 0
+     - 68,821 placed at the top (sign-off's count), 19,247 in each tile
+     - 8,795.1 of top cells, 2,604.5 in each tile
+     - release-1.1.rst

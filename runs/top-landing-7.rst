@@ -1,5 +1,5 @@
 Top: the clock tree's early leaves, the tracker's branch and the register file's leaves
-=====================================================================================
+=======================================================================================
 
 ``top-landing-6`` (``runs/top-landing-5.rst``) failed the routed clock-tree slew check on 16 register-file pins, worst 86.4 ps at TT, behind the BUFx4 delay buffers that the clock-tree stage puts ahead of early registers, and its tracker's branch buffer reached its radius gates at 152.8 ps. Run ``top-landing-7`` rebuilt the top from placement on the RTL of 84bff51 with the flow of 4be1ec7, in the build folder of the earlier runs, up to the routed slew check, which it failed again. The figures below name the database that they come from.
 
@@ -155,7 +155,7 @@ Its first pass routed them in two rounds. The router left no violation in the fi
 Sign-off of top-landing-8
 -------------------------
 
-The routed top is drawn in ``runs/samos_bps_routed_landing8.png`` (``flow/samos_bps/picture.py`` on its GDS).
+The routed top is drawn in ``runs/samos_bps_routed.png`` (``flow/samos_bps/picture.py`` on its GDS), which release 1.1 rebuilt unchanged.
 
 The final stage was then run on the ECO's result (``make final-top``, once the ECO stage's stamp had been written by hand for the rerun), and the whole sign-off run was made on it, with ``signoff/pending`` empty:
 

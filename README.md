@@ -4,36 +4,38 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows the top of release 1.0, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from the GDS of `top-landing-2` after its ECO, whose layout the release run rebuilt unchanged. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`. The routed top of `top-landing-8`, from the flow since release 1.0, is in `runs/samos_bps_routed_landing8.png`.
+The picture shows the routed top of release 1.1, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from the GDS of run `release-1.1`. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
 
 ## Targets and results
 
-Every figure comes from run `release-1.0`: one `make signoff` on a clean clone of commit 5d3828a with an empty build folder, 261.6 minutes on this machine (15 cores, 48 GB). It rebuilt the layouts of `tile-route-2` and of `top-landing-2` after its ECO byte for byte (DEF and netlist of each level), so their records give the causes behind these figures.
+Every figure comes from run `release-1.1`: one `make signoff` on a clean clone of commit 6fe8d2b with an empty build folder, 229.3 minutes on this machine (15 cores, 48 GB). It rebuilt the layouts of `tile-route-3` and of `top-landing-8` after its ECO byte for byte (DEF and netlist of each level), so their records give the causes behind these figures. The drops over the load window come from `signoff run --only power,ir` on that run's layout with the window set.
 
 | target | specification | measured |
 |---|---|---|
-| main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.9 ps, hold at FF +6.0 ps |
-| main clock, top | the same | setup -3.4 ps at SS (4 endpoints, the radius tracker's loop), hold at FF +6.0 ps |
-| flat timing across the hierarchy | setup and hold at zero or better | setup -3.4 ps at SS on the same paths, hold at FF +0.02 ps |
+| main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps, hold at FF +9.1 ps |
+| main clock, top | the same | setup +5.7 ps at SS (the minimum tree's column compare), hold at FF +8.6 ps |
+| flat timing across the hierarchy | setup and hold at zero or better | setup +5.7 ps at SS, hold at FF +8.6 ps (target +5 ps) |
 | latency | at most 56 cycles | 49 cycles (bench `workload`) |
 | throughput | one symbol per cycle | 1000 symbols per kcycle (bench `workload`) |
-| tile size | planned 22,000 cells | 18,535 placed cells at 10 test angles |
-| top size | planned 40,000 synthesized cells of its own | 43,223 cells at synthesis (limit 80,100), 56,360 placed and routed |
-| clock-pin slew, tile | at most 60 ps at TT | 31.9 ps |
-| clock-pin slew, top | at most 60 ps at TT | 57.5 ps |
-| static IR drop, tile | 0.5% per rail | VDD 0.21%, VSS 0.16% |
-| static IR drop, top | 2.0% per rail | VDD 1.68%, VSS 1.74% |
-| idle power | at most 15% of full load | 3.1% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
-| 16APSK half rate on 8 tiles | at most 45% of full load | 30.5% (full load 168.2 mW) |
-| clock-gated flops | at least 92% | 99.7% (48,399 of 48,555) |
-| SLVT share | at most 32% of cells | 5.5% of both levels' cells (top 2,262 of 56,360) |
-| `make signoff` from an empty build folder | within 5.5 hours | 4 h 22 min |
+| tile size | planned 22,000 cells | 19,247 placed cells at 10 test angles |
+| top size | planned 40,000 synthesized cells of its own | 47,058 cells at synthesis, 44,021 without buffers and ties (limit 80,100), 68,821 placed and routed |
+| clock-pin slew, tile | at most 60 ps at TT | 29.7 ps |
+| clock-pin slew, top | at most 60 ps at TT | 54.7 ps |
+| static IR drop, tile | 0.5% per rail | VDD 0.23%, VSS 0.17% at sign-off's power of the release run; VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
+| static IR drop, top | 2.0% per rail | VDD 1.94%, VSS 1.95% at sign-off's power of the release run (114.4 mW, averaged over the whole workload run); **VDD 2.91%, VSS 2.83% over the load window (174.5 mW), not met** |
+| idle power | at most 15% of full load | 2.9% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
+| 16APSK half rate on 8 tiles | at most 45% of full load | 31.0% (full load 173.1 mW) |
+| clock-gated flops | at least 92% | 99.7% (48,595 of 48,751) |
+| SLVT share | at most 32% of cells | 5.2% of both levels' cells (top 2,251 of 68,821) |
+| `make signoff` from an empty build folder | within 5.5 hours | 3 h 49 min |
 
 ## Status
 
-This is release 1.0, at commit 5d3828a, with the RTL frozen at commit a913b55, and it is not signed off. The tile gives SIGNOFF PASS (28 checks). The top gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, IR drop, electrical, hold, clocks, levels and mutants among them, and setup at SS misses by 3.4 ps on 4 endpoints in the radius tracker's loop. Flat timing across the hierarchy reads the same miss and fails for it. The scan shift, four-state, power and clock-gate checks pass, and each check rejects its bad case. `make handoff` wrote both levels' views and the power report from the release run's databases. The run record is `runs/release-1.0.rst`, and `runs/index.rst` lists every run.
+This is release 1.1, at commit 6fe8d2b, with the RTL frozen at commit 84bff51. The release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
 
-Since release 1.0 the tracker's logic, the clock trees, the margins of each stage and the ECO have been changed at the causes that release 1.0 showed, and no release has been made of them yet. The RTL is frozen again at commit 84bff51: the radius tracker's decision cycle ends at the ring register and the ring's constants and phase offset are selected from copies captured in the decision cycle, which `make check-equiv` proves equivalent to the frozen design at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer, and the tile gives SIGNOFF PASS with hold +9.1 ps at FF (`runs/tile-route-3.rst`). The top was built once on these changes (`runs/top-landing-4.rst`): setup at SS passed at sign-off with +8.8 ps, and the ECO stage changed 178 cells and routed 358 nets in 11.9 minutes with every other wire kept. That run failed the routed clock-tree slew check, which sends it back to the clock-tree stage, and its sign-off, run for reading only, gave SIGNOFF FAIL on hold at FF, the clock-pin slew, DRC, IR drop and slew, as the open items below say. The causes of those failures were then traced on that run's databases (`runs/top-landing-5.rst`): the clock rule's width, which the estimates counted and the extraction did not, took the hold that routing lost, the ECO read the fast corner on estimated parasitics, the VDD drop sat at row ends without a via to M5, and the router left corner-spacing violations beside the wires that the ECO held as special wiring. The flow was changed at each cause, and the ECO's rounds, with the router's own check after each, converged on that run's routed top. `top-landing-5`, which also grouped the scan chains by clock gate, missed setup by 90 ps at global route and was stopped there, and the grouping was taken back. `top-landing-6` then routed the top on these changes with setup +0.4 ps at SS and hold +2.7 ps at FF after extraction, routing having taken 2.2 ps of hold instead of 25.4, but its routed clock-tree slew check failed on register-file leaves (86.4 ps at TT). `top-landing-7` and `top-landing-8` (`runs/top-landing-7.rst`) moved the clock tree's delay chains ahead of whole early leaves, gave the tracker's gates a buffer for each group below its branch, hung the register file's control gate one stage ahead of that branch and held the register file's leaves to 20 um: the routed slew check failed on 8 pins (72.2 ps), then on 4 (54.8 ps, within sign-off's 60 ps but over the check's 50 ps), on register-file leaves that global routing detours through that unit's crowded rows. The check now keeps 5 ps inside sign-off's limit instead of 10, since the in-place ECO moved the worst pin by 0.1 ps, and `top-landing-8` passes it at 55 ps; the limit was raised after that run. Its ECO stage added 26 hold buffers and routed 50 nets in about 17 minutes at 14 threads. Its whole sign-off run, in the build folder of the earlier runs and so not a release, passed every check but the record, which still held release 1.0's figures; a second run with `--record` wrote the new figures to `runs/signoff.csv` and gave SIGNOFF PASS samos_bps (29 checks, setup +5.7 ps at SS, hold +8.6 ps at FF, clock-pin slew 54.7 ps, static drop 1.94% and 1.95%). The scan-shift, four-state and clock-gate checks passed on its final databases; flat timing and the power ratios were not run on it. One `make signoff` from an empty build folder, and `signoff run --release` at both levels, have not been run to their end on these changes, so there is no release of them.
+The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails, which `signoff/pending` lists with the record figures that the window changes. The grid over the spine has to change and the top has to be built again.
+
+Release 1.0 (commit 5d3828a, RTL of a913b55) missed setup at SS by 3.4 ps in the radius tracker's loop. Since then the tracker's decision cycle ends at the ring register, the ring's constants and phase offset are selected in the next cycle from copies captured in the decision cycle, and each ring has its own update beside its radius register. `make check-equiv` proves the new tracker and angle scaling equivalent to the frozen pair at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer (`runs/tile-route-3.rst`). The top's clock tree limits each leaf, routes the nets above the leaves on a spaced rule, and is read for routed slew before the ECO, which sends a run back to the clock-tree stage. The ECO repairs in place and routes only the nets that it changes, in 18.4 minutes here against 72.7 in release 1.0. The runs that led there are recorded in `runs/top-landing-4.rst`, `top-landing-5.rst` and `top-landing-7.rst`. The targets that this release does not meet stand under Open items.
 
 ## Using the repository
 
@@ -72,14 +74,14 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 ## Wall time
 
-Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.0` on this machine (15 cores, 48 GB, nothing else running), in minutes:
+Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.1` on this machine (15 cores, 48 GB), in minutes:
 
 | level | synthesis | floorplan | placement | clock tree | global route | detailed route | ECO | final, views |
 |---|---|---|---|---|---|---|---|---|
-| tile, 4 threads and 8 for routing | 0.7 | 1.0 | 2.3 | 1.5 | 2.4 | 26.0 | - | 1.8, views 3.4 |
-| top, 4 threads and 14 for routing and the ECO | 1.6 | 0.9 | 4.2 | 12.6 | 21.8 | 57.9 | 72.7 | 7.1 |
+| tile, 4 threads and 8 for routing | 0.9 | 1.3 | 2.7 | 2.0 | 3.1 | 10.2 | - | 2.3, views 4.1 |
+| top, 4 threads and 14 for routing and the ECO | 2.2 | 5.6 | 7.4 | 10.3 | 43.9 | 50.6 | 18.4 | 8.9 |
 
-The tile reached its views after 39 minutes and the top's flow took 179 minutes after that. The tile's whole sign-off run (11.3 minutes at 4 jobs) ran beside the top's flow, and the top's (21.4 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 22 minutes, with flat timing (8.6 minutes) beside it. `make signoff` took 261.6 minutes from start to end. Continuous integration (`.ci/run`, `make -j3 test`) took 17.5 minutes on a clean clone of 82fff50 on an idle machine, and 25.3 minutes on a clean clone of 46842dd, with the equivalence proof, beside a 4-thread run of the top's clock-tree stage.
+The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 28.8 minutes on a clean clone of c2ed9a1 and 34.1 minutes on a clean clone of b898009, each beside a run of the top's flow or sign-off.
 
 ## Layout of the repository
 
@@ -98,16 +100,15 @@ The tile reached its views after 39 minutes and the top's flow took 179 minutes 
 
 ## Open items
 
-The figures of release 1.0 stand in the table above. Those below come from `top-landing-4` (the top on the RTL of 84bff51) and `tile-route-3` unless a line says otherwise.
+The figures below come from run `release-1.1` unless a line names another run.
 
-- Release 1.0's setup miss at SS (-3.4 ps in the tracker's loop) is open until a release run closes it. In `top-landing-4` the tracker kept +8.8 ps after the ECO. The plan asks for 40 ps on every tracker path after the clock-tree stage: with the register file's control gate one stage ahead of the tracker's branch the shift field's path no longer binds, and the worst is the decision half of the loop at +21.3 ps (`top-landing-7` and `top-landing-8`), with the update half at +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps. After the clock-tree stage of `top-landing-7` the minimum tree's column compare read +21.7 ps and the path from a column register to the global minimum +23.0 ps, and the column compare was that run's worst routed path (-3.0 ps at SS before its ECO).
-- The routed clock-tree slew check (50 ps at TT until b898009, 55 ps since) failed in every run from `top-landing-4` to `top-landing-8`, on register-file leaves: 81.8 ps in `top-landing-4`, 86.4 ps on 16 pins in `top-landing-6`, 72.2 ps on 8 pins in `top-landing-7` and 54.8 ps on 4 pins in `top-landing-8` (`runs/top-landing-7.rst`). Global routing detours these leaves through the register file's crowded rows (55 to 82% of cell area in 10 um squares): a leaf of 7 registers within 4.3 by 13.8 um took 81 um of wire in `top-landing-8`, its global route reaching the core's west edge. The delay chains now go ahead of a whole early leaf's own buffer, and the register file's leaves are held to 20 um, which took the worst pin from 72.2 to 54.8 ps; no change has yet been made to the crowding itself. The tracker's branch now has a buffer for each group of its gates, and its gates are no longer among the slowest clock pins. `top-landing-8` passes the check at 55 ps with 0.2 ps to spare, so a run that lays one leaf a little longer fails it. Everything after the check in `top-landing-4` was run with the limit raised, to read the ECO and sign-off, and is not a valid result; `top-landing-8`'s ECO was run with the limit at 60 ps, which changes nothing but the check's verdict.
-- Routing took 25.4 ps of hold at FF in `top-landing-4`, because the estimates divided the triple-width clock rule's resistance by its width and the extraction did not. The rule now keeps the minimum width. The ECO then added 176 hold buffers and hold at FF read -6.0 ps after the final extraction on tile 15's landing register, because the ECO read the fast corner on estimated parasitics and did not see what its own rerouting took from that register's input. It now reads each corner's parasitics and makes a second pass on its extracted result. On the spaced rule, routing took 2.2 ps of hold at FF in `top-landing-6` and 1.9 ps in `top-landing-8`, but the global-route stage's hold repair stops short of its 16 ps margin (+4.9 ps and +2.4 ps at FF), so the ECO still adds hold buffers (26 in `top-landing-8`).
-- The sign-off of `top-landing-4`, run for reading only, failed DRC on 31 corner-to-corner spacing violations on M2 and M3 between nets that the ECO routed and the wires that it held as obstacles, the static drop on VDD (2.11% against 2.0%, at the east ends of the front end's rows, whose last 10 um of VDD rail had no via to M5), and slew on one `scan_en` tree buffer (503 ps against 320, behind a net routed in 261 um for a span of 51 um). A pair of M5 straps now runs inside those row ends, and its effect on the drop has not been measured. The levels check failed because the tile was signed off in a checkout without the top's RTL change, and the record check on figures that changed with the design. Flat timing read the same hold miss (-5.8 ps out of tile 15), and flat hold inside the tiles at FF was not read apart from the netlist's worst, so the 5 ps target there is not shown.
-- The ECO stage's router left corner-spacing violations beside special wiring, which it does not check. Its result now goes through the router's own checker after each round (`eco_check.tcl`), and a kept net in a violation beside a routed net stays a regular routed net in the next round. On `top-landing-4`'s routed top this converged in eight rounds of about 6 minutes at 6 threads (`runs/top-landing-5.rst`), which is over the ECO's 20 minutes. On `top-landing-8` (26 hold buffers, 50 nets) its first pass converged in two rounds and its second pass had nothing to change, in about 17 minutes at 14 threads, and sign-off's DRC found no violation on the result (`runs/top-landing-7.rst`). The resize check and the clock-wire and kept-wire checks of the stage have not been seen to fail on a real run.
+- The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check and both levels' recorded power stand in `signoff/pending` until the grid over the spine is changed and the top is built again.
+- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst is the decision half of the loop, from a radius register to the ring register, at +21.3 ps, and the update half reads +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. Routing took 4.3 ps from the tracker (+17.0 ps at sign-off). The worst path of the routed top is the minimum tree's column compare (+5.7 ps at sign-off, +21.7 ps after the clock-tree stage of `top-landing-7`).
+- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. No change has been made to the crowding itself.
+- The global-route stage's hold repair stops short of its 16 ps margin (+2.4 ps at FF), so the ECO still adds hold buffers (26 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage, 2,792 of them on scan inputs of the register file's word registers. A hold margin of 8 ps in place of 16 left 7,122 in a scratch run of the clock-tree stage, and the margin was not changed.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
+- The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stands 9.9 ps earlier than the one of the top with the tile's views, and hold there reads 67.7 ps flat against 77.6 ps with the views. The views themselves agree with flat timing on those paths once the reference is the same.
 - With `test_mode` high (scan capture) the restructured tracker loads each ring's own update where the frozen one loaded the decided ring's into all eight, so the equivalence proof holds `test_enable` low and covers mission mode only.
-- Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic; it rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
+- Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic. It rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
+- The ECO stage's resize check and its clock-wire and kept-wire checks have not been seen to fail on a real run. On `top-landing-4`'s routed top (178 cells changed) the stage's rounds converged in eight rounds of about 6 minutes at 6 threads, over its 20 minutes, so an ECO of that size is not yet within target.
 - The tracker slips tens of times every 10^4 symbols at 12 to 16 dB Es/N0, and 32APSK holds its phase for about 42% of its symbols (run `model-tracking`, the plan's Tracking in noise).
-- The top carries about 12,000 hold buffers after the clock-tree stage (11,974 in `top-landing-8`), 2,792 of them on scan inputs of the register file's word registers, in its crowded rows. The trim of early registers is not their cause (three variants of the stage left 11,540 to 11,642). A hold margin of 8 ps in place of 16 left 7,122 (2,386 on those scan inputs) in a scratch run of the clock-tree stage; the margin was not changed.
-- No `make signoff` from an empty build folder has been run to its end on the changes since release 1.0, and `signoff run --release` has been run at neither level. One was started on a clean clone of 4be1ec7 and stopped after 88 minutes, in the top's global routing, once `top-landing-7` had failed the routed slew check on the same flow. The tile's whole sign-off run was repeated in this checkout on the layout of `tile-route-3`: SIGNOFF PASS bps_tile, 28 checks.
