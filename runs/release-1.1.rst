@@ -68,7 +68,7 @@ Every chain of both levels shifted its pattern intact (3,041 flops in each of ch
    SIGNOFF PASS bps_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS samos_bps: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-with ``"release": true`` and nothing open in each ``report.json``. ``signoff/pending`` is empty. Among the top's notes: 49 of the rtl check's 24,406 compare points, all in the tracker's radius registers, rest on 20,000 random cycles rather than a proof, and DRC ran on 198 of the die's 990 windows.
+with ``"release": true`` and nothing open in each ``report.json``. ``signoff/pending`` was empty for the release run and for both of these. Among the top's notes: 49 of the rtl check's 24,406 compare points, all in the tracker's radius registers, rest on 20,000 random cycles rather than a proof, and DRC ran on 198 of the die's 990 windows.
 
 Before and after
 ----------------
