@@ -11,7 +11,7 @@ bps_tile,excepted_endpoints,0
 bps_tile,exceptions,4
 bps_tile,hold_slack_ns,0.00907
 bps_tile,period_ns,0.888
-bps_tile,power_mw,5.92697
+bps_tile,power_mw,9.09999
 bps_tile,setup_slack_ns,0.013826
 bps_tile,synth_cells,14599
 bps_tile,timed_endpoints,10348
@@ -29,7 +29,7 @@ samos_bps,exceptions,18
 samos_bps,hold_slack_ns,0.008646
 samos_bps,max_delays_ns,0.888
 samos_bps,period_ns,0.888
-samos_bps,power_mw,114.421
+samos_bps,power_mw,174.488
 samos_bps,setup_slack_ns,0.005733
 samos_bps,synth_cells,47058
 samos_bps,timed_endpoints,33345
