@@ -342,3 +342,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 68,821 placed at the top (sign-off's count), 19,247 in each tile
      - 8,795.1 of top cells, 2,604.5 in each tile
      - release-1.1.rst
+   * - ``top-grid-1``
+     - both
+     - cb2040a, RTL of 84bff51
+     - ``make signoff`` from an empty build folder: the tile to SIGNOFF PASS and ``--release`` (its layout that of ``release-1.1``), the top through detailed routing; stopped at the routed clock-tree slew check (116.6 ps on a register-file leaf)
+     - 0.0 at global route (tile +13.8)
+     - 0
+     - -1.5 at global route (tile +9.1)
+     - 0
+     - 0 after detailed routing
+     - placement of ``release-1.1``
+     - -
+     - top-grid-1.rst

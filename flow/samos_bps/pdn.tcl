@@ -8,26 +8,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps on a 10.8 um pitch over the front end's strip at the west and on
-# a 3.6 um pitch east of it, over the spine and the channels. The top's logic
-# draws up to 8 W/mm2 in the spine (10 um bins over the load window), and on
-# a 10.8 um pitch the rails between the straps took most of its static drop.
-# OpenROAD's analyze_power_grid on the layout of release 1.1, with sign-off's
-# bump points and the load window's power per instance, read 2.90% on VDD
-# and 2.83% on VSS, and 1.30% on VDD with M1 or M2 taken as ideal. With the
-# grid drawn again on that layout at 3.6 um everywhere it read 1.30% and
-# 1.50%, and 1.52% and 1.50% with the strip kept at 10.8 um, where the worst
-# VDD spot moves to the strip. The strip holds the register file, whose
-# clock leaves global routing detoured in top-landing-7, so its grid and the
-# tracks that it leaves stay as in release 1.1.
+# M5 straps on a 10.8 um pitch over the register file, which fills the front
+# end's strip at the west and the spine's west end up to about 70 um from
+# the core's edge, and on
+# a 3.6 um pitch east of it, over the rest of the spine and the channels.
+# The top's logic draws up to 8 W/mm2 in the spine (10 um bins over the load
+# window), and on a 10.8 um pitch the rails between the straps took most of
+# its static drop. OpenROAD's analyze_power_grid on the layout of release
+# 1.1, with sign-off's bump points and the load window's power per instance,
+# read 2.90% on VDD and 2.83% on VSS, and 1.30% on VDD with M1 or M2 taken as
+# ideal. With the grid drawn again on that layout it read 1.30% and 1.50% at
+# 3.6 um everywhere, and 1.52% and 1.50% with the register file kept at
+# 10.8 um, where the worst VDD spot moves into the strip. The register file's
+# clock leaves are the ones that global routing detours through its crowded
+# rows: with the 3.6 um pitch starting at the strip's east edge (run
+# top-grid-1), a leaf across that edge took four times its wire (20.4 fF
+# against 5.0) and 116.6 ps of slew. The 3.6 um pitch therefore
+# starts past the register file's east end.
 source $::env(TOP_FLOW_DIR)/plan.tcl
 set geometry [plan::geometry]
-set strip_x1 [expr {[dict get $geometry strip_x1] - [dict get $geometry core_x0]}]
 set row_end [expr {[dict get $geometry strip_x1] - $::env(MACRO_ROWS_HALO_X)}]
-set strip_straps [expr {int(floor(($row_end - [dict get $geometry core_x0] - 2.7) / 10.8)) + 1}]
-set east_offset [expr {2.7 + 3.6 * ceil(($strip_x1 - 2.7) / 3.6)}]
+set regfile_x1 70.0
+set regfile_straps [expr {int(floor(($regfile_x1 - 2.7) / 10.8)) + 1}]
+set east_offset [expr {2.7 + 10.8 * ($regfile_straps - 1) + 3.6}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7 \
-  -number_of_straps $strip_straps
+  -number_of_straps $regfile_straps
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset $east_offset
 
 # The front end's rows end 2 um short of the tiles, where the M5 pitch of

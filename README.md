@@ -22,7 +22,7 @@ Every figure comes from run `release-1.1`: one `make signoff` on a clean clone o
 | clock-pin slew, tile | at most 60 ps at TT | 29.7 ps |
 | clock-pin slew, top | at most 60 ps at TT | 54.7 ps |
 | static IR drop, tile | 0.5% per rail | VDD 0.23%, VSS 0.17% at sign-off's power of the release run; VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
-| static IR drop, top | 2.0% per rail | VDD 1.94%, VSS 1.95% at sign-off's power of the release run (114.4 mW, averaged over the whole workload run); **VDD 2.91%, VSS 2.83% over the load window (174.5 mW), not met** |
+| static IR drop, top | 2.0% per rail | VDD 1.94%, VSS 1.95% at sign-off's power of the release run (114.4 mW, averaged over the whole workload run); **VDD 2.91%, VSS 2.83% over the load window (174.5 mW), not met**; the grid of the current commit reads 1.52% and 1.50% in OpenROAD's own drop analysis on this run's placement, not yet in sign-off (`runs/top-grid-1.rst`) |
 | idle power | at most 15% of full load | 2.9% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
 | 16APSK half rate on 8 tiles | at most 45% of full load | 31.0% (full load 173.1 mW) |
 | clock-gated flops | at least 92% | 99.7% (48,595 of 48,751) |
@@ -33,7 +33,7 @@ Every figure comes from run `release-1.1`: one `make signoff` on a clean clone o
 
 This is release 1.1, at commit 6fe8d2b, with the RTL frozen at commit 84bff51. The release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
 
-The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails, which `signoff/pending` lists with the record figures that the window changes. The grid over the spine has to change and the top has to be built again.
+The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails on this layout, which `signoff/pending` lists; `runs/signoff.csv` holds the window's power of both levels' release layouts (174.49 and 9.10 mW). Most of the drop lay on the rails between M5 straps 10.8 um apart, so the top's M5 straps now stand 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The first `make signoff` with the denser grid (run `top-grid-1`, on a clean clone of cb2040a, where the 3.6 um pitch began at the front end's strip) stopped at the routed clock-tree slew check: a register-file leaf across the strip's edge took four times its wire and 116.6 ps of slew. The grid over the register file is now that of release 1.1, and the top has to be built and signed off again.
 
 Release 1.0 (commit 5d3828a, RTL of a913b55) missed setup at SS by 3.4 ps in the radius tracker's loop. Since then the tracker's decision cycle ends at the ring register, the ring's constants and phase offset are selected in the next cycle from copies captured in the decision cycle, and each ring has its own update beside its radius register. `make check-equiv` proves the new tracker and angle scaling equivalent to the frozen pair at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer (`runs/tile-route-3.rst`). The top's clock tree limits each leaf, routes the nets above the leaves on a spaced rule, and is read for routed slew before the ECO, which sends a run back to the clock-tree stage. The ECO repairs in place and routes only the nets that it changes, in 18.4 minutes here against 72.7 in release 1.0. The runs that led there are recorded in `runs/top-landing-4.rst`, `top-landing-5.rst` and `top-landing-7.rst`. The targets that this release does not meet stand under Open items.
 
@@ -102,9 +102,9 @@ The tile reached its views after 27 minutes and the top's flow took 148 minutes 
 
 The figures below come from run `release-1.1` unless a line names another run.
 
-- The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check and both levels' recorded power stand in `signoff/pending` until the grid over the spine is changed and the top is built again.
+- The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check stands in `signoff/pending`. The grid of the current commit, with M5 straps 3.6 um apart east of the register file, reads 1.52% and 1.50% in OpenROAD's own drop analysis on release 1.1's placement (`runs/top-grid-1.rst`); no layout with it has been built or signed off.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst is the decision half of the loop, from a radius register to the ring register, at +21.3 ps, and the update half reads +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. Routing took 4.3 ps from the tracker (+17.0 ps at sign-off). The worst path of the routed top is the minimum tree's column compare (+5.7 ps at sign-off, +21.7 ps after the clock-tree stage of `top-landing-7`).
-- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. No change has been made to the crowding itself.
+- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. Run `top-grid-1` was: with the same placement and clock tree, its global routes changed with the grid and two register-file leaves read 116.6 and 67.9 ps. Global routing sends such leaves five to ten times their half-perimeter in both runs (guides of 158 to 203 um for 17 to 18 um). No change has been made to the crowding or to the routing of those leaves.
 - The global-route stage's hold repair stops short of its 16 ps margin (+2.4 ps at FF), so the ECO still adds hold buffers (26 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage, 2,792 of them on scan inputs of the register file's word registers. A hold margin of 8 ps in place of 16 left 7,122 in a scratch run of the clock-tree stage, and the margin was not changed.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
 - The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stands 9.9 ps earlier than the one of the top with the tile's views, and hold there reads 67.7 ps flat against 77.6 ps with the views. The views themselves agree with flat timing on those paths once the reference is the same.
