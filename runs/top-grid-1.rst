@@ -95,6 +95,8 @@ No ECO, final database or sign-off of the top was made, so nothing of this run i
 
 The leaf of ``g_profile[3].g_ring[0]`` holds 8 registers and its driver within 9.2 by 8.1 um, across the strip's east edge at 39.3 um (cells at x 32.7 to 41.9 um, y 146.6 to 154.7 um), where the 3.6 um pitch began at 40.9 um. Its extracted capacitance rose from 5.0 fF in release 1.1 to 20.4 fF. Its global route wanders east along M2 and M3 to x = 64 um, through the register file's part of the spine, and the guide lengths summed per layer read 78 um in release 1.1 and 203 um here, for a half-perimeter of 17.3 um. The leaf of ``g_profile[7].g_ring[6]``, inside the strip, whose grid did not change, went from 54.8 ps (12.7 fF) to 67.9 ps (14.1 fF), with guides of 158 and 162 um for a half-perimeter of 18.0 um in both runs: global routing detours that leaf in both layouts, and release 1.1 passed the check by 0.2 ps.
 
+In every one of these global routes the router reports that it took the spaced rule off clock nets to relieve congestion (GRT-0273), mostly the register file's: 218 nets in release 1.1 (154 of them in ``u_regfile``), 180 in ``top-grid-1``, with 9 and 7 rounds of 30 extra iterations before the final report shows no overflow. The register file's rows are at the limit of what global routing can serve, and it clears them by taking rules off clock nets and detouring them, so the clock leaves there change with any change of capacity around them.
+
 The change after the run
 ------------------------
 
@@ -105,4 +107,4 @@ Not run or not met
 
 - The top has no layout that passes sign-off's IR check over the load window: release 1.1's reads 2.914% and 2.833%, and ``top-grid-1`` stopped before sign-off. ``signoff/pending`` lists the check again.
 - The figures of the drop analysis come from OpenROAD's ``analyze_power_grid``, not from sign-off, on release 1.1's placement; a new layout places its hold buffers and routes differently.
-- Global routing sends short register-file clock leaves five to ten times their half-perimeter through the register file's crowded rows in both runs. The cause inside the router and a fix that does not rest on the grid have not been found, so a run whose routes there change can fail the routed slew check again.
+- Global routing sends short register-file clock leaves five to ten times their half-perimeter through the register file's crowded rows in both runs, and takes the spaced rule off about 200 clock nets, most of them the register file's, to clear its congestion. No change has been made to that congestion (the register file's cell density, its hold buffers on scan inputs, or the order of its scan chains), so a run whose routes there change can fail the routed slew check again.

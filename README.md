@@ -104,7 +104,7 @@ The figures below come from run `release-1.1` unless a line names another run.
 
 - The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check stands in `signoff/pending`. The grid of the current commit, with M5 straps 3.6 um apart east of the register file, reads 1.52% and 1.50% in OpenROAD's own drop analysis on release 1.1's placement (`runs/top-grid-1.rst`); no layout with it has been built or signed off.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst is the decision half of the loop, from a radius register to the ring register, at +21.3 ps, and the update half reads +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. Routing took 4.3 ps from the tracker (+17.0 ps at sign-off). The worst path of the routed top is the minimum tree's column compare (+5.7 ps at sign-off, +21.7 ps after the clock-tree stage of `top-landing-7`).
-- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. Run `top-grid-1` was: with the same placement and clock tree, its global routes changed with the grid and two register-file leaves read 116.6 and 67.9 ps. Global routing sends such leaves five to ten times their half-perimeter in both runs (guides of 158 to 203 um for 17 to 18 um). No change has been made to the crowding or to the routing of those leaves.
+- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. Run `top-grid-1` was: with the same placement and clock tree, its global routes changed with the grid and two register-file leaves read 116.6 and 67.9 ps. Global routing sends such leaves five to ten times their half-perimeter in both runs (guides of 158 to 203 um for 17 to 18 um), and in every run takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion (GRT-0273). No change has been made to the crowding or to the routing of those leaves.
 - The global-route stage's hold repair stops short of its 16 ps margin (+2.4 ps at FF), so the ECO still adds hold buffers (26 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage, 2,792 of them on scan inputs of the register file's word registers. A hold margin of 8 ps in place of 16 left 7,122 in a scratch run of the clock-tree stage, and the margin was not changed.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
 - The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stands 9.9 ps earlier than the one of the top with the tile's views, and hold there reads 67.7 ps flat against 77.6 ps with the views. The views themselves agree with flat timing on those paths once the reference is the same.
