@@ -100,7 +100,20 @@ In every one of these global routes the router reports that it took the spaced r
 The change after the run
 ------------------------
 
-The register file reaches east along the spine up to x = 70 um (a count of its cells per 10 um square on the placed top), so the 10.8 um pitch now runs up to its strap at x = 69.7 um and the 3.6 um pitch starts at 73.3 um (``flow/samos_bps/pdn.tcl``; pdngen counts these from the core's edge at 2.16 um). With the register file's grid that of release 1.1, the drop analysis above reads the same 1.52% and 1.50%. The global route of the register file's clock leaves on that grid, from ``top-grid-1``'s clock-tree database, is read below.
+The register file reaches east along the spine up to x = 70 um (a count of its cells per 10 um square on the placed top), so the 10.8 um pitch now runs up to its strap at x = 69.7 um and the 3.6 um pitch starts at 73.3 um (``flow/samos_bps/pdn.tcl``; pdngen counts these from the core's edge at 2.16 um). With the register file's grid that of release 1.1, the drop analysis above reads the same 1.52% and 1.50%. To judge it at global route, ``top-grid-1``'s clock-tree database had its grid ripped up and drawn again with this ``pdn.tcl`` (placement and tree unchanged, as the grid does not enter them), and the flow's global-route stage was run on it at 14 threads in a scratch build folder (the first global route 38.9 minutes beside a run of continuous integration, 75 minutes for the stage). The register file's 659 clock nets, with each net's guides summed per layer (a rough length that counts every layer's box, including pin access; the script is not in the repository), read:
+
+.. code-block:: text
+
+                                              release-1.1   top-grid-1   this grid
+   guides, g_profile[3].g_ring[0] leaf        78 um         203 um       99 um      (half-perimeter 17.3 um)
+   guides, g_profile[7].g_ring[6] leaf        158 um        162 um       39 um      (half-perimeter 18.0 um)
+   nets over 4 x (half-perimeter + 10 um)     2             4            0
+   guides, all 659 nets                       31,788 um     31,535 um    30,967 um
+   clock nets whose spaced rule was taken off 218           180          198
+   global-route wire length, all nets         547,843 um    552,266 um   550,538 um (first route)
+   setup at SS / hold at FF after the stage   0.0 / +2.4    0.0 / -1.5   0.0 / -9.0 ps
+
+The register file's worst leaves come out shorter on this grid, but the router still takes the rule off about 200 clock nets, and hold at FF after the stage reads -9.0 ps, which leaves more hold buffers to the ECO. This scratch route was not taken to detailed routing, so its routed clock slew is not known.
 
 Not run or not met
 ------------------
