@@ -1,5 +1,5 @@
 Top grid 1: denser M5 straps for the static drop at full load
-===========================================================
+=============================================================
 
 Release 1.1 judged the static drop at the whole workload run's average power. Over the bench's load window the top draws 174.5 mW and sign-off read 2.914% on VDD and 2.833% on VSS on that layout, against the top's 2.0% (``runs/release-1.1.rst``, Static drop at full load). This record covers the diagnosis, the grid change of cb2040a, run ``top-grid-1`` (a ``make signoff`` on a clean clone of cb2040a with an empty build folder, meant as release 1.2, which stopped at the routed clock-tree slew check) and the change that followed it.
 

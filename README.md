@@ -81,7 +81,7 @@ Each stage appends its wall time and thread count to `times.txt` in its level's 
 | tile, 4 threads and 8 for routing | 0.9 | 1.3 | 2.7 | 2.0 | 3.1 | 10.2 | - | 2.3, views 4.1 |
 | top, 4 threads and 14 for routing and the ECO | 2.2 | 5.6 | 7.4 | 10.3 | 43.9 | 50.6 | 18.4 | 8.9 |
 
-The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 28.8 minutes on a clean clone of c2ed9a1 and 34.1 minutes on a clean clone of b898009, each beside a run of the top's flow or sign-off.
+The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 30.8 minutes on a clean clone of cb2040a beside the tile's flow of `top-grid-1`, and 34.9 minutes on a clean clone of 469fbdb beside a global route of the top.
 
 ## Layout of the repository
 
