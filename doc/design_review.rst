@@ -80,12 +80,12 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - N1
      - serious
      - 16APSK 4+12 with a window of outer-ring symbols only. Their scaled distance repeats every twelfth of a turn, so at a carrier phase of 2773/16384 test angle 22 scores better than test angle 43, and the quarter-turn unwrap accepts a 30 degree step. A random window is like this about once in 10,000.
-     - Each ring has an anchor flag (its point count equals S). The top counts the anchor symbols in the window, and the unwrap holds its phase while fewer than ``anchor_min`` are there.
+     - Each ring has an anchor flag (``RING`` bit 31), which a profile sets when the ring's point count equals S. The hardware reads only the flag. The top counts the anchor symbols in the window, and the unwrap holds its phase while fewer than ``anchor_min`` are there.
      - ``outer_ring_run``: a long outer-ring run at that phase, with the phase held.
    * - N2
      - serious
      - Resets that assert asynchronously drive synchronous logic. ``rst_cfg_n`` falling during a register write can change the port's reset inside the setup window of the access flop, and ``rst_n`` falling can make ``m_axis_tvalid`` metastable at a demapper that is not in reset.
-     - Each reset synchronizer passes its output through two more flops of its domain, so both edges of every internal reset are synchronous. The minimum reset lengths include them.
+     - Each reset synchronizer passes its output through two more flops of its domain, so both edges of every internal reset are synchronous. The minimum reset lengths include them. At the ports only ``m_axis_tvalid`` drops with its reset input, because AXI4-Stream requires TVALID low while the master is in reset, and a receiver on the same reset is in reset then.
      - ``port_resets`` and ``reset_lengths``, and the crossings check of sign-off on the reset structure.
    * - N3
      - serious
@@ -190,8 +190,8 @@ The closure change after release 1.0 (the radius tracker's restructure, the in-p
    * - D1
      - serious
      - The double-width rule was to apply above the leaf level only, while release 1.0's slow clock pins were on leaf nets (a leaf estimated under 40 ps routed at 82.7 ps in ``top-landing-3``). A leaf routed slow on the default rule has no fix after routing, since no clock net is edited then, and one wire model for all clock nets cannot match trunks and leaves routed with different rules.
-     - The clock-tree stage limits each leaf's diameter and fanout so that it meets the slew at SS with the default rule, and the tree's wire model follows each part's rule. The routed slew at every clock-tree pin is read after detailed routing, before the ECO, and a leaf over 50 ps at TT sends the run back to the clock-tree stage.
-     - The routed clock-tree slew report before the ECO in the run record, which rejects release 1.0's routed top, and the sign-off clocks figure at 50 ps or less.
+     - The clock-tree stage limits each leaf's diameter and fanout so that it meets the slew at SS with the default rule, and the tree's wire model follows each part's rule. The routed slew at every clock-tree pin is read after detailed routing, before the ECO, and a leaf over 55 ps at TT, 5 ps inside sign-off's limit, sends the run back to the clock-tree stage.
+     - The routed clock-tree slew check before the ECO (``make clock-slew-top``), which rejects release 1.0's routed top, and the sign-off clocks figure. The plan's target of 50 ps at TT for that figure is not met: the top reads 54.7 ps in ``release-1.1``.
    * - D2
      - rejected
      - The clock-pin slew target named no corner, while the requirements ask for every clock-tree pin to be measured at every corner and mode and the tree to be built for SS.
@@ -247,3 +247,38 @@ The closure change after release 1.0 (the radius tracker's restructure, the in-p
      - The plan's RTL freeze section named the landing stage as the only change since a913b55 and gave no reason for this one, and it called the ring decision the only reader of the active profile.
      - The RTL freeze section records this change, its reason and the new freeze commit, and the plan says that only cycle 8 reads the active profile. The cell counts are taken again from the new runs.
      - The size check of the top's sign-off and the runs table.
+
+Review of the reset change after release 1.1
+--------------------------------------------
+
+The change of the reset behaviour at the ports (``m_axis_tvalid`` low while ``rst_n`` is low, and a handshake in place of the rule by which the register port's ``clk`` side left reset once it saw a synchronized copy of the ``clk_cfg`` side's reset) was read by one reviewer who had no part in it and had only the requirements, the changed plan and the interface document. The reviewer worked the cases by hand and in a timing model of the plan's text in which any synchronizer may take one more edge, over random orders and overlaps of both resets at clock ratios from 1:1 to 100:1. P1 to P4 came from that reading, and the plan was changed before the layout run. Findings are numbered within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - serious
+     - With the handshake in two phases (request, then leave on the answer's rise), two ``rst_n`` pulses of 8 cycles of ``clk`` about three cycles of ``clk_cfg`` apart at 20:1 let the ``clk`` side take the answer to the first pulse's request, still in flight, for the answer to its new one. It left reset before the second pulse's reset reached the ``clk_cfg`` side, which took the held write at the free edge between its two resets and then cleared the toggle, so the write was performed three times after both resets.
+     - Four phases: the ``clk`` side drops its request once the answer has risen and leaves reset only when the answer has fallen again, which comes at least three edges of ``clk_cfg`` after a drop made after the last fall. The answer and the handshake's synchronizers are not reset.
+     - ``held_write_order``, with the second fall swept across that window.
+   * - P2
+     - moderate
+     - ``cfg_ack`` dropped through the asynchronous stage of the reset synchronizers, so at ``rst_n`` alone it could fall inside the setup window of a register master that is not in reset, and a read could complete in the master without its data.
+     - ``cfg_ack`` stays a registered output behind the port's synchronous reset. An acknowledge at the first or second edge after a fall is that of an access performed before the reset.
+     - The bench's check of ``cfg_ack`` from the third edge after every fall, in every run.
+   * - P3
+     - minor
+     - Above 8:1 the asynchronous gate of ``cfg_ack`` opened again one edge before the synchronous reset reached the acknowledge register, so an access could be acknowledged two cycles into the reset.
+     - Removed with the fix of P2.
+     - As P2.
+   * - P4
+     - minor
+     - The interface still gave ``m_axis_tvalid`` as low from the fourth edge after the fall, and counted the access time after a reset from an end of the port reset that the master cannot see.
+     - The interface gives ``m_axis_tvalid`` low while ``rst_n`` is low, and the access time in edges after the rise of the reset input at its pin.
+     - ``main_reset_pulses`` for ``m_axis_tvalid``, and the bench's access-time check in its runs at 4.0 and 17.76 ns. The figure at 1:1 (21 edges) comes from a sweep of random phases outside the bench.

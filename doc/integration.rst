@@ -293,15 +293,15 @@ Each reset is active low and asserts asynchronously. The interface document (Sam
      - after release
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - symbols may be dropped for 6 cycles of ``clk``, and a symbol presented 6 or more cycles after the release is processed
+     - symbols sampled while it is low and at the first five rising edges of ``clk`` after it rises may be dropped, and from the sixth edge on every symbol is processed
    * - ``rst_cfg_n``
      - 4 cycles of ``clk_cfg``
-     - an access completes within 8 cycles of ``clk_cfg`` from the request or from the end of the last port reset
+     - the acknowledge comes at most 8 rising edges of ``clk_cfg`` after the first edge that samples the request, or at most 21 after the first edge that follows the rise of either reset at its pin, whichever is later
    * - both
      - both lengths
      - both of the above
 
-Both clocks must run while either reset is low, so at power-up both resets are held low for at least their minimum lengths with both clocks running. ``m_axis_tvalid`` is low from the fourth edge of ``clk`` after ``rst_n`` falls, and ``cfg_ack`` stays low while the ``clk_cfg`` side of the port is in reset.
+Both clocks must run while either reset is low, so at power-up both resets are held low for at least their minimum lengths with both clocks running. ``m_axis_tvalid`` is low while ``rst_n`` is low. ``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset falls until the port leaves reset. Either clock may stop while both resets are high, and an access in progress then completes once both clocks run.
 
 Scan and test mode
 ------------------

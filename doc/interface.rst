@@ -148,7 +148,7 @@ A symbol is taken at each rising edge of ``clk`` at which ``s_axis_tvalid`` is h
 Register port
 -------------
 
-The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four steady until the cycle in which ``cfg_ack`` is high. The access completes at the rising edge of ``clk_cfg`` at which ``cfg_req`` and ``cfg_ack`` are both high. ``cfg_ack`` is high for that one cycle only. For a read, ``cfg_rdata`` carries the data in that cycle and holds it until the next read completes or a port reset begins. In the cycle after the acknowledge the master may drop ``cfg_req`` or present the next access, since a request that is still high then is a new access. An access takes at most 8 cycles of ``clk_cfg`` from the request, or from the end of the last port reset if that is later, to the acknowledge while ``clk`` runs. A master may drop a request at any time while the port is in reset.
+The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four steady until the cycle in which ``cfg_ack`` is high. The access completes at the rising edge of ``clk_cfg`` at which ``cfg_req`` and ``cfg_ack`` are both high. ``cfg_ack`` is high for that one cycle only. For a read, ``cfg_rdata`` carries the data in that cycle and holds it until the next read completes or a port reset begins. In the cycle after the acknowledge the master may drop ``cfg_req`` or present the next access, since a request that is still high then is a new access. The acknowledge comes at most 8 rising edges of ``clk_cfg`` after the first edge that samples the request, or at most 21 after the first edge that follows the rise of ``rst_n`` or ``rst_cfg_n`` at its pin, whichever is later. These figures hold for every ratio of the clocks that the interface allows, and only cycles in which ``clk`` runs count. A master may drop a request at any time while the port is in reset.
 
 The port performs each access in the ``clk`` domain at one edge of ``clk``, called the access edge below. A read returns the register as it was before that edge. A write changes the register at that edge. Unmapped addresses read 0 and ignore writes. Reserved bits read 0. Writes to read-only registers are ignored. No register has a side effect on read.
 
@@ -188,7 +188,7 @@ Addresses are word addresses. Profile p (0 to 7) starts at 0x100 + 0x20 p, and i
    * - 0x004
      - ``STATE``
      - read
-     - [2:0] profile of the last symbol, [8:4] fill (0 to 16), [21:16] anchor count (0 to 32)
+     - [2:0] profile in use (that of the last symbol past stage 7), [8:4] fill (0 to 16), [21:16] anchor count (0 to 32)
      - 0
    * - 0x008 + r
      - ``LEARNED_RADIUS``
@@ -236,13 +236,13 @@ A register write, a MODCOD change and a symbol in flight can meet in these ways.
    * - a write to the MODCOD map and a symbol of that MODCOD
      - the symbol uses the new entry if it is in stage 1 after the access edge, else the old one
    * - a write to a profile other than that of the last symbol
-     - no effect on symbols in flight. A later symbol of that profile is a change of profile and restarts anyway
+     - no effect on symbols past stage 7. The first symbol of that profile to pass stage 7 is a change of profile, restarts and loads the new contents
    * - a write to the profile of the last symbol (the profile in use)
      - the next symbol to pass stage 7 is a restart and loads the new contents. Symbols past stage 7 keep the old active profile
    * - a write to a symbol's own profile at the edge at which that symbol passes stage 7
      - the symbol loads the old contents, and the next symbol is a restart and loads the new ones
    * - a write to the profile in use at the edge at which a symbol of another profile passes stage 7
-     - the symbol restarts on its own profile, and the next symbol restarts again only if it belongs to the written profile
+     - the symbol restarts on its own profile and the write causes no further restart. The next symbol restarts only if its profile differs
    * - a MODCOD change between two symbols (their profiles differ)
      - the second symbol restarts, whatever the writes
    * - two writes to one profile between two symbols
@@ -255,7 +255,7 @@ A register write, a MODCOD change and a symbol in flight can meet in these ways.
 Resets
 ------
 
-Each reset input reaches both clock domains. It asserts asynchronously into a two-flop synchronizer of each domain and passes two more flops of that domain, so every internal reset rises and falls on its own clock. Both clocks must run while either reset is low, and ``clk`` must be at least as fast as ``clk_cfg``.
+Each reset input reaches both clock domains. It asserts asynchronously into a two-flop synchronizer of each domain and passes two more flops of that domain, so every internal reset rises and falls on its own clock. Both clocks must run while either reset is low, and ``clk`` must be at least as fast as ``clk_cfg``. Either clock may stop while both resets are high. Its domain then holds its state, and an access in progress completes once both clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +279,9 @@ Each reset input reaches both clock domains. It asserts asynchronously into a tw
 
 The minimum lengths cover the synchronizers, the registered reset to the tiles and one further edge, so that every flop with a reset sees at least one active edge in reset, and every clock gate opens for it.
 
-While ``rst_n`` is low and for 6 cycles of ``clk`` after it rises, symbols may be dropped. ``m_axis_tvalid`` is low from the fourth edge of ``clk`` after the fall. A symbol presented 6 or more cycles after ``rst_n`` rises is processed, and the first one is a restart. Symbols in flight when ``rst_n`` falls are lost.
+Symbols sampled while ``rst_n`` is low and at the first five rising edges of ``clk`` after it rises may be dropped. From the sixth edge on, every symbol is processed, and the first is a restart. ``m_axis_tvalid`` is low while ``rst_n`` is low, and symbols in flight when ``rst_n`` falls are lost.
 
-While the ``clk_cfg`` side of the port is in reset, ``cfg_ack`` stays low, and while the ``clk`` side is in reset, no access is performed. The ``clk`` side stays in reset until it has seen the ``clk_cfg`` side in reset, so that a request flag left from before the reset is never taken for a new request. An access cut by a reset before its acknowledge may or may not have been performed in the ``clk`` domain. If the master still holds the request when both resets have ended, the access is performed once more and acknowledged once. Because no register has a read side effect and a repeated write stores the same value, the only visible effect of a repeated write to the profile in use is one more restart. ``rst_cfg_n`` alone leaves the register file and the symbol stream untouched, so traffic continues with no change in any result.
+``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset input falls until the ``clk_cfg`` side of the port leaves reset, and no access is performed while the ``clk`` side is in reset. An acknowledge at the first or second edge after the fall is that of an access performed before the reset, and ``rst_n`` then clears what it wrote. After each of its resets the ``clk`` side stays in reset until a handshake with the ``clk_cfg`` side has shown that side's reset from the same fall to have acted (design plan, Clocks, resets and modes), so that no request flag that a reset changed is ever taken for a request. An access cut by a reset before its acknowledge may or may not have been performed in the ``clk`` domain. If the master still holds the request when both resets have ended, the access is performed once more and acknowledged once. Because no register has a read side effect and a repeated write stores the same value, the only visible effect of a repeated write to the profile in use is one more restart. ``rst_cfg_n`` alone leaves the register file and the symbol stream untouched, so traffic continues with no change in any result.
 
 Scan
 ----

@@ -175,7 +175,7 @@ Also in cycle 9, for each valid symbol, the top keeps two counts of the symbols 
 * fill: 1 at a restart, else min(fill + 1, 16).
 * anchors: the number of the last 32 symbols since the restart that lie on a ring whose anchor flag is set, kept with a 32-bit history.
 
-The symbol's estimate is usable when fill = 16 and anchors >= ``anchor_min``, and this flag travels with the symbol to the unwrap. A ring is marked as an anchor when its point count equals S. Without an anchor symbol in the window a constellation whose other rings have a larger common symmetry is ambiguous (16APSK 4+12 with only outer-ring symbols repeats every twelfth of a turn), and the estimate could move by a fraction of 1/S turn that the unwrap would accept.
+The symbol's estimate is usable when fill = 16 and anchors >= ``anchor_min``, and this flag travels with the symbol to the unwrap. A profile sets a ring's anchor flag (``RING`` bit 31) when its point count equals S. The hardware reads only the flag. Without an anchor symbol in the window a constellation whose other rings have a larger common symmetry is ambiguous (16APSK 4+12 with only outer-ring symbols repeats every twelfth of a turn), and the estimate could move by a fraction of 1/S turn that the unwrap would accept.
 
 Scaling
 -------
@@ -487,6 +487,10 @@ Setup uncertainty is 27 ps and hold uncertainty 10 ps on every clock in every mo
 In ``func`` the scan inputs keep the symbol input's budget, so the paths from them to the scan flops stay timed, and the scan outputs carry no data and are false paths. The setup check of the paths into the tiles' ``scan_in`` is false in ``func``, with its reason in the mode's SDC. The tile's RTL never reads ``scan_in``, every tile's ``scan_en`` is the ``scan_en`` port, which ``func`` holds at 0 and the testbench asserts low in every mission-mode run, and the tile's sign-off equivalence and RTL checks prove each of its registers to take the RTL's next state with ``scan_en`` and ``test_mode`` at 0. So no value on ``scan_in`` reaches a register in mission mode. With each tile at the head of its chain the check could not be met either, because the tile takes its clock about 400 ps ahead of the top's registers. The hold check stays. Both modes limit the slew of every pin to 320 ps, the library's limit, the tiles' inputs included.
 
 Each reset input asserts asynchronously into a two-flop synchronizer of each domain, whose output passes two more flops of that domain before it is used. Both edges of every internal reset are therefore synchronous to its clock, and a reset that falls during a register access cannot make a flop of the other domain metastable. Behind these every flop is reset synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset. Only the first two flops of each synchronizer are asynchronous, and they are left out of the scan chains. Every clock-gate enable is ORed with its domain's synchronous reset, so a reset reaches flops behind closed gates. The tiles receive a registered synchronous reset from the top.
+
+``m_axis_tvalid`` alone drops with its reset input, because AXI4-Stream requires TVALID low while the master is in reset and the synchronous reset reaches the output valid register only at the third edge after the fall. The port is that register ANDed with the second asynchronous flop of the ``rst_n`` synchronizer in ``clk``. A receiver on the same reset is in reset when it drops. ``cfg_ack`` stays a registered output, masked by the port's synchronous reset, since the master of the register port can be on ``rst_cfg_n`` alone and must not see it fall between two edges.
+
+The register port is held in reset while either domain is. Its ``clk`` side is reset by both reset inputs through the synchronizers of ``clk``, its ``clk_cfg`` side by both through those of ``clk_cfg``, and a four-phase handshake puts the two ends of the crossing back in step. After each of its resets the ``clk`` side waits until the answer to any earlier request has fallen, raises a request that crosses to ``clk_cfg``, drops it once the answer has risen, and leaves reset only when the answer has fallen again. The ``clk_cfg`` side registers its answer from the synchronized request, and spends the first edge at which it sees the request in reset. Neither the answer nor the two synchronizers of the handshake are reset. The answer falls at least three edges of ``clk_cfg`` after a drop that the ``clk`` side made after its own reset ended, so after the last fall of a reset input. By then the ``clk_cfg`` side's own reset from that fall has cleared its request toggle, even when it follows an earlier reset of that side with a free edge between them. The ``clk_cfg`` side may take a new request as soon as its own reset has ended, since the ``clk`` side, still in reset, holds its request synchronizer clear and samples the toggle only after it leaves. A level synchronized from the ``clk_cfg`` side's reset would not do, nor an answer taken on its rise, since either can be left over from an earlier reset, and the ``clk_cfg`` side then takes a held request and clears its toggle while the ``clk`` side runs.
 
 Power management
 ----------------

@@ -17,6 +17,9 @@ module bps_cfg_port (
   input  logic [31:0] access_rdata
 );
 
+  // reset of the clk_cfg side, with one edge at the handshake's request
+  logic cfg_side_reset;
+
   // request side, clk_cfg
   logic busy;
   logic request_toggle;
@@ -29,7 +32,7 @@ module bps_cfg_port (
   assign done = busy & (ack_toggle_sync == request_toggle);
 
   always_ff @(posedge clk_cfg) begin
-    if (rst_cfg) begin
+    if (cfg_side_reset) begin
       busy <= 1'b0;
       request_toggle <= 1'b0;
       ack_pending <= 1'b0;
@@ -45,7 +48,7 @@ module bps_cfg_port (
   end
 
   // an acknowledge that was already registered stays hidden while the port is in reset
-  assign cfg_ack = ack_pending & ~rst_cfg;
+  assign cfg_ack = ack_pending & ~cfg_side_reset;
 
   // The gates of the crossing registers stay shut in reset. These registers
   // have no reset, and one side may still sample them while the other is
@@ -87,36 +90,64 @@ module bps_cfg_port (
     cfg_rdata <= read_data_hold;
   end
 
-  // The clk side enters reset through its own synchronizers, up to four
-  // clk_cfg cycles before the clk_cfg side does, and may leave it first. It
-  // therefore stays in reset until it has seen the clk_cfg side in reset, so
-  // that a request toggle still at 1 is never taken for a new request, which
-  // would replay old data into a freshly reset register file.
-  logic cfg_in_reset;
-  logic cfg_reset_seen;
-  logic waiting_for_cfg;
+  // Reset handshake, in four phases. After each of its resets the clk side
+  // waits for the answer to any earlier request to fall, raises its request,
+  // drops it once the answer has risen, and leaves reset only when the
+  // answer has fallen again. That fall comes at least three edges of clk_cfg
+  // after a drop made once the reset inputs were high, by when the clk_cfg
+  // side's own reset from the last fall has cleared its toggle. The clk_cfg
+  // side spends the edge at which it first sees the request in reset. A level
+  // copied from the clk_cfg side's reset, or an answer taken on its rise, can
+  // be left over from an earlier reset.
+  logic draining;
+  logic reset_request;
+  logic lowering;
+  logic request_seen;
+  logic reset_answer;
+  logic answer_seen;
   logic port_reset;
-
-  always_ff @(posedge clk_cfg) begin
-    cfg_in_reset <= rst_cfg;
-  end
-
-  bps_sync u_cfg_reset_sync (
-    .clk      (clk),
-    .rst      (1'b0),
-    .async_in (cfg_in_reset),
-    .sync_out (cfg_reset_seen)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting_for_cfg <= 1'b1;
-    end else if (cfg_reset_seen) begin
-      waiting_for_cfg <= 1'b0;
+      draining <= 1'b1;
+      reset_request <= 1'b0;
+      lowering <= 1'b0;
+    end else if (draining) begin
+      if (!answer_seen) begin
+        draining <= 1'b0;
+        reset_request <= 1'b1;
+      end
+    end else if (reset_request) begin
+      if (answer_seen) begin
+        reset_request <= 1'b0;
+        lowering <= 1'b1;
+      end
+    end else if (lowering && !answer_seen) begin
+      lowering <= 1'b0;
     end
   end
 
-  assign port_reset = rst | waiting_for_cfg;
+  assign port_reset = rst | draining | reset_request | lowering;
+
+  bps_sync u_reset_request_sync (
+    .clk      (clk_cfg),
+    .rst      (1'b0),
+    .async_in (reset_request),
+    .sync_out (request_seen)
+  );
+
+  always_ff @(posedge clk_cfg) begin
+    reset_answer <= request_seen;
+  end
+
+  assign cfg_side_reset = rst_cfg | (request_seen & ~reset_answer);
+
+  bps_sync u_reset_answer_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (reset_answer),
+    .sync_out (answer_seen)
+  );
 
   // toggles across
   logic request_toggle_sync;
@@ -131,7 +162,7 @@ module bps_cfg_port (
 
   bps_sync u_ack_sync (
     .clk      (clk_cfg),
-    .rst      (rst_cfg),
+    .rst      (cfg_side_reset),
     .async_in (ack_toggle),
     .sync_out (ack_toggle_sync)
   );

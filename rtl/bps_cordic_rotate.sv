@@ -3,6 +3,7 @@ module bps_cordic_rotate
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_released,
   input  logic                test_enable,
   input  logic                symbol_valid,
   input  logic [SAMPLE_W-1:0] sample_i,
@@ -74,6 +75,7 @@ module bps_cordic_rotate
   } tag_t;
 
   logic [ROUND:FIRST+1]        valid_reg;
+  logic                        output_valid;
   logic [ROUND:FIRST]          valid;
 
   logic signed [XY_W-1:0]      x_in;
@@ -111,12 +113,17 @@ module bps_cordic_rotate
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_reg <= '0;
-      m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
       valid_reg <= valid[ROUND-1:FIRST];
-      m_axis_tvalid <= valid[ROUND];
+      output_valid <= valid[ROUND];
     end
   end
+
+  // The synchronous reset reaches the output valid three edges after rst_n
+  // falls, so the synchronizer's asynchronous stage holds TVALID low from the
+  // fall, as AXI4-Stream asks of a master in reset.
+  assign m_axis_tvalid = output_valid & rst_released;
 
   assign valid = {valid_reg, symbol_valid};
 

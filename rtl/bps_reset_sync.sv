@@ -1,7 +1,8 @@
 module bps_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  output logic rst
+  output logic rst,
+  output logic released
 );
 
   logic [1:0] release_n;
@@ -23,5 +24,8 @@ module bps_reset_sync (
   end
 
   assign rst = hold[1];
+
+  // low from the fall of the reset input, for outputs that must drop with it
+  assign released = release_n[1];
 
 endmodule

@@ -41,30 +41,38 @@ module samos_bps
   logic rst_cfg;
   logic port_rst;
   logic port_rst_cfg;
+  logic rst_released;
 
   bps_reset_sync u_reset (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst         (rst)
+    .rst         (rst),
+    .released    (rst_released)
   );
 
+  // only m_axis_tvalid drops with its reset input
+  /* verilator lint_off PINCONNECTEMPTY */
   bps_reset_sync u_cfg_reset_clk (
     .clk         (clk),
     .rst_async_n (rst_cfg_n),
-    .rst         (rst_cfg_in_clk)
+    .rst         (rst_cfg_in_clk),
+    .released    ()
   );
 
   bps_reset_sync u_reset_cfg (
     .clk         (clk_cfg),
     .rst_async_n (rst_n),
-    .rst         (rst_in_cfg)
+    .rst         (rst_in_cfg),
+    .released    ()
   );
 
   bps_reset_sync u_cfg_reset (
     .clk         (clk_cfg),
     .rst_async_n (rst_cfg_n),
-    .rst         (rst_cfg)
+    .rst         (rst_cfg),
+    .released    ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign port_rst = rst | rst_cfg_in_clk;
   assign port_rst_cfg = rst_in_cfg | rst_cfg;
@@ -383,6 +391,7 @@ module samos_bps
   bps_cordic_rotate u_cordic_rotate (
     .clk           (clk),
     .rst           (rst),
+    .rst_released  (rst_released),
     .test_enable   (test_enable),
     .symbol_valid  (stage_valid[40]),
     .sample_i      (delayed_i),

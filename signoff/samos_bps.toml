@@ -296,18 +296,24 @@ reason = "rst_cfg_n is released through a two-stage reset synchronizer in each c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request_toggle"]
-gated_by = ["u_cfg_port.waiting_for_cfg"]
-reason = "request toggle of the register port, clk_cfg to clk; the clk side holds it clear until it has seen the clk_cfg side in reset"
+gated_by = ["u_cfg_port.draining", "u_cfg_port.reset_request", "u_cfg_port.lowering"]
+reason = "request toggle of the register port, clk_cfg to clk; the clk side holds it clear until the reset handshake has ended"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.ack_toggle"]
-reason = "acknowledge toggle of the register port, clk to clk_cfg"
+gated_by = ["u_cfg_port.u_reset_request_sync.sync_out", "u_cfg_port.reset_answer"]
+reason = "acknowledge toggle of the register port, clk to clk_cfg; cleared with the clk_cfg side at the reset handshake's request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.cfg_in_reset"]
-reason = "the clk side of the port waits until it has seen the clk_cfg side in reset"
+from = ["u_cfg_port.reset_request"]
+reason = "the clk side of the port asks the clk_cfg side for one edge in reset after each of its resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.reset_answer"]
+reason = "the clk_cfg side's answer to the reset request, which lets the clk side of the port leave reset"
 
 [[crossing]]
 scheme = "qualified"
