@@ -185,8 +185,8 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: test test-model test-function-top test-function-tile test-early-tile test-flow-top test-early-top \
 	test-floorplan-tile
 test: test-model test-function-top test-function-tile ci-flow test-early-tile test-floorplan-tile test-flow-top \
-	test-early-top check-gates check-gates-case check-equiv check-equiv-case
-	@echo "test: 12 passed, 0 failed"
+	test-early-top check-floorplan-cases check-gates check-gates-case check-equiv check-equiv-case
+	@echo "test: 13 passed, 0 failed"
 
 test-model:
 	cd $(ROOT) && $(PYTHON) -m model.selftest
@@ -206,6 +206,7 @@ test-floorplan-tile: place-tile
 	$(TILE_ORFS) ODB_FILE=$(TILE_RESULTS)/3_place.odb DEF_FILE=$(TILE_RESULTS)/3_place.def \
 	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def run
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level tile --config $(TILE_CONFIG) --def $(TILE_RESULTS)/3_place.def \
+	  --pending $(ROOT)/signoff/pending \
 	  $(addprefix --lef ,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 
 # The top reads the tile's views when make starts, so it runs in a make of

@@ -502,7 +502,7 @@ Floorplan
 
 Data flows west to east along a horizontal spine across the middle of the die. Eight tiles sit above it and eight below, in four columns of two rows on each side. Tile 4c + r lies in column c, counted from the west, and row r, counted from the north (0 upper outer, 1 upper inner, 2 lower inner, 3 lower outer). Tiles above the spine are placed R0 with their pins on their south edge, and tiles below are placed MX with their pins on their north edge, so every tile faces the spine. A profile with eight tiles leaves the two east columns idle.
 
-The tile is square. Its core of 61.13 x 61.56 um holds the scan netlist (2,164 um2) at 57.5%, against the 58% that the requirements set as the start, and a margin of 1.08 um on each side makes the tile 63.29 x 63.72 um. Placement then fills 59.7% of its rows.
+The tile is square. The side of a core that holds the scan netlist (2,164 um2) at the 58% that the requirements set as the start is 61.08 um. The width is rounded up to a whole site (0.054 um) and the height to a whole row pair (0.54 um), so that both edges end on the same rail. The core of 61.13 x 61.56 um then holds the scan netlist at 57.5%, and a margin of 1.08 um on each side makes the tile 63.29 x 63.72 um. The rounding adds at most (0.054 + 0.54) / 61.08 = 0.97% to the core area, so the start lies up to 0.56 points below 58% and never above it, and the floorplan check in CI holds the placed tile to 58% within 0.6 points. Placement removes 1,143 buffers of synthesis and adds 451 for its repairs (62 at the ports and 389 for timing), 87 um2 more in all, so the placed tile fills 59.8% of its rows and misses that band. The miss is an open item.
 
 The top's sizes follow from the tile's. Positions in x lie on a 0.432 um grid, a common multiple of the 0.054 um site and of the M3 and M5 track pitches, so every tile pin lands on a top track. Positions in y lie on the 0.27 um row.
 
@@ -640,4 +640,4 @@ The self-checking top-level testbench compares every output with vectors generat
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL is frozen at commit 84bff51. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port leaves each reset through the four-phase handshake of Clocks, resets and modes. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL is frozen at commit 53019cd. A later change of the RTL needs a reason from a report, a review or a failing test.

@@ -155,3 +155,44 @@ check-power-case:
 
 check-flat-timing-case:
 	$(call check_rejects,$(CHECK_FLAT_TIMING_CASE),flat_timing,$(CHECK_NETLISTS)/expected_flat_timing.txt)
+
+# The floorplan check must reject a tile whose rows are 49% full (read with the
+# pending file, which lists the real tile's miss at its own figure), a top whose
+# keep-out setting is 5 um with a row, a strap, a via and a bump inside the
+# specified 35 um, and a top whose channel limit setting is 40 um with a 20 um
+# channel. Each top case takes the top's own settings with that one value
+# changed. The keep-out case reads the layout of the tile orientation case,
+# and the channel case a copy of it with the west column 10 um further west.
+CHECK_FLOORPLAN_LEF := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CHECK_FLOORPLAN_TOP := $(CHECK_CASES)/floorplan_tile_orientation
+CHECK_FLOORPLAN_TILE := $(CHECK_CASES)/floorplan_tile_utilization
+CHECK_FLOORPLAN_KEEPOUT := $(CHECK_CASES)/floorplan_keepout_size
+CHECK_FLOORPLAN_CHANNEL := $(CHECK_CASES)/floorplan_channel_limit
+CHECK_FLOORPLAN_TILE_CASE = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_floorplan.py --level tile \
+	--config $(CHECK_ROOT)/flow/bps_tile/config.mk --def $(CHECK_FLOORPLAN_TILE)/tile.def \
+	--pending $(CHECK_ROOT)/signoff/pending \
+	$(addprefix --lef ,$(CHECK_FLOORPLAN_LEF))
+check_floorplan_top_case = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_floorplan.py --level top \
+	--config $(CHECK_BUILD)/cases/$(1).mk --def $(2) --lef $(CHECK_FLOORPLAN_TOP)/bps_tile.lef \
+	--sources $(CHECK_FLOORPLAN_TOP)/sources.toml
+
+define check_floorplan_setting
+	@mkdir -p $(CHECK_BUILD)/cases
+	sed 's/^\(export $(2)\) = .*/\1 = $(3)/' $(CHECK_ROOT)/flow/samos_bps/config.mk > $(CHECK_BUILD)/cases/$(1).mk
+	@grep -qx 'export $(2) = $(3)' $(CHECK_BUILD)/cases/$(1).mk || { echo "error: the top's config.mk has no $(2)"; exit 1; }
+endef
+
+.PHONY: check-floorplan-cases check-floorplan-tile-case check-floorplan-keepout-case check-floorplan-channel-case
+
+check-floorplan-cases: check-floorplan-tile-case check-floorplan-keepout-case check-floorplan-channel-case
+
+check-floorplan-tile-case:
+	$(call check_rejects,$(CHECK_FLOORPLAN_TILE_CASE),floorplan_tile,$(CHECK_FLOORPLAN_TILE)/expected_failures.txt)
+
+check-floorplan-keepout-case:
+	$(call check_floorplan_setting,floorplan_keepout,KEEPOUT_SIZE,5)
+	$(call check_rejects,$(call check_floorplan_top_case,floorplan_keepout,$(CHECK_FLOORPLAN_TOP)/top.def),floorplan_keepout,$(CHECK_FLOORPLAN_KEEPOUT)/expected_failures.txt)
+
+check-floorplan-channel-case:
+	$(call check_floorplan_setting,floorplan_channel,MAX_TILE_CHANNEL,40)
+	$(call check_rejects,$(call check_floorplan_top_case,floorplan_channel,$(CHECK_FLOORPLAN_CHANNEL)/top.def),floorplan_channel,$(CHECK_FLOORPLAN_CHANNEL)/expected_failures.txt)

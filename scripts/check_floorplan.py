@@ -9,6 +9,11 @@ from pathlib import Path
 
 ASPECT_RANGE = (1.0, 1.3)
 TILE_UTILIZATION_START = 0.58
+# the tile outline is rounded up to a whole site in width and a whole row pair
+# in height, which can take its start up to 0.56 points below 58%
+TILE_UTILIZATION_TOLERANCE = 0.006
+KEEPOUT_SIZE = 35.0
+MAX_CHANNEL = 12.0
 TILES = 16
 TOP_CHAINS = 16
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -28,18 +33,53 @@ class InputError(Exception):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed):
         self.failed = 0
         self.checked = 0
+        self.missed = 0
+        self.listed = listed
 
+    # A miss listed in the pending file passes only with the figure that the
+    # row gives, so a layout that moves from it fails again.
     def check(self, name, ok, detail):
         self.checked += 1
-        if not ok:
+        key = "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name)
+        reason = self.listed.get(key)
+        if reason is None:
+            if not ok:
+                self.failed += 1
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+            return
+        figure = re.search(r"\d+(?:\.\d+)?%?", detail)
+        if ok:
             self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+            print(f"FAIL {name}: {detail}, met but still listed as {key} in the pending file")
+        elif figure and re.search(rf"(?<![\d.]){re.escape(figure.group())}", reason):
+            self.missed += 1
+            print(f"MISS {name}: {detail}, listed as {key} in the pending file")
+        else:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}, and {key} in the pending file gives another figure")
 
     def figure(self, name, value):
         print(f"FIGURE {name} {value}")
+
+
+def read_pending(path):
+    listed = {}
+    if path is None:
+        return listed
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"pending file {path}: {error.strerror}")
+    for line in text.splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("floorplan_"):
+            if len(fields) < 2:
+                raise InputError(f"pending file {path}: {fields[0]} has no reason")
+            listed[fields[0]] = fields[1]
+    return listed
 
 
 def read_config(path):
@@ -360,6 +400,8 @@ def check_top(report, design, settings, macros, pads):
     # channels between neighbouring tiles
     channel_max = setting(settings, "MAX_TILE_CHANNEL")
     channel_min = setting(settings, "TILE_CHANNEL")
+    report.check("channel settings", channel_min <= channel_max <= MAX_CHANNEL + 1e-6,
+                 f"TILE_CHANNEL = {channel_min:g}, MAX_TILE_CHANNEL = {channel_max:g}, at most {MAX_CHANNEL:g} um")
     gaps = []
     for a in boxes.values():
         east = [b[0] - a[2] for b in boxes.values() if b[0] >= a[2] - 1e-3 and a[1] < b[3] and b[1] < a[3]]
@@ -369,18 +411,20 @@ def check_top(report, design, settings, macros, pads):
         gaps += [min(east)] if east else []
         gaps += [min(north)] if north else []
     report.figure("channels_um", f"{min(gaps):.3f}..{max(gaps):.3f}")
-    report.check("channels", all(channel_min - 1e-3 <= g <= channel_max + 1e-3 for g in gaps),
+    report.check("channels", all(channel_min - 1e-3 <= g <= MAX_CHANNEL + 1e-3 for g in gaps),
                  f"{len(gaps)} channels from {min(gaps):.3f} to {max(gaps):.3f} um, "
-                 f"planned {channel_min:g}, at most {channel_max:g}")
+                 f"planned {channel_min:g}, at most {MAX_CHANNEL:g}")
     overlapping = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     report.check("tile overlap", not overlapping, f"{len(overlapping)} overlapping pairs")
 
     # keep-out at the south-east corner
-    size = setting(settings, "KEEPOUT_SIZE")
-    keepout = (die[2] - size, die[1], die[2], die[1] + size)
+    planned = setting(settings, "KEEPOUT_SIZE")
+    report.check("keep-out size", abs(planned - KEEPOUT_SIZE) < 1e-6,
+                 f"KEEPOUT_SIZE = {planned:g}, specified {KEEPOUT_SIZE:g} um")
+    keepout = (die[2] - KEEPOUT_SIZE, die[1], die[2], die[1] + KEEPOUT_SIZE)
     inside = [n for n, c in design["components"].items() if c["place"] and overlaps(bbox(c, macros), keepout)]
     report.check("keep-out cells", not inside,
-                 f"{len(inside)} instances inside {size:g} x {size:g} um at the south-east corner"
+                 f"{len(inside)} instances inside {KEEPOUT_SIZE:g} x {KEEPOUT_SIZE:g} um at the south-east corner"
                  + (f", first {inside[0]}" if inside else ""))
     placement = any(kind == "PLACEMENT" and covers(rect, keepout) for kind, rect in design["blockages"])
     blocked = {kind for kind, rect in design["blockages"] if kind != "PLACEMENT" and covers(rect, keepout)}
@@ -464,8 +508,11 @@ def check_tile(report, design, settings, macros):
         raise InputError("DEF has too few ROWS to give a row height")
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
     core = sum((r[2] - r[0]) * row_height for r in design["rows"])
-    report.figure("tile_utilization_pct", f"{100 * area / core:.1f}")
-    report.check("tile utilization", area > 0, f"{100 * area / core:.1f}% of the rows in cells after placement")
+    utilization = area / core
+    report.figure("tile_utilization_pct", f"{100 * utilization:.1f}")
+    report.check("tile utilization", abs(utilization - TILE_UTILIZATION_START) <= TILE_UTILIZATION_TOLERANCE + 1e-9,
+                 f"{100 * utilization:.1f}% of the rows in cells after placement, "
+                 f"{TILE_UTILIZATION_START:.0%} within {100 * TILE_UTILIZATION_TOLERANCE:.1f} points")
 
     wrong = []
     for name, pin in sorted(design["pins"].items()):
@@ -493,9 +540,10 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of every master")
     parser.add_argument("--sources", help="sign-off configuration with the bumps as [power] sources (top)")
+    parser.add_argument("--pending", help="the open items, whose floorplan_ rows may list a miss with its figure")
     args = parser.parse_args()
-    report = Report()
     try:
+        report = Report(read_pending(args.pending))
         settings = read_config(args.config)
         macros = read_lef(args.lef)
         design = read_def(args.def_file)
@@ -512,8 +560,11 @@ def main():
     except InputError as error:
         print(f"ERROR check_floorplan: {error}")
         return 2
+    missed = f", {report.missed} listed as open" if report.missed else ""
     if report.failed:
-        print(f"check_floorplan {args.level}: {report.failed} of {report.checked} checks failed")
+        print(f"check_floorplan {args.level}: {report.failed} of {report.checked} checks failed{missed}")
+    elif report.missed:
+        print(f"check_floorplan {args.level}: {report.checked - report.missed} of {report.checked} checks passed{missed}")
     else:
         print(f"check_floorplan {args.level}: all {report.checked} checks passed")
     return 1 if report.failed else 0

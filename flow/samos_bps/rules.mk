@@ -278,6 +278,7 @@ clocks-top:
 check-floorplan-top:
 	python3 $(TOP_ROOT)/scripts/check_floorplan.py --level top --config $(TOP_CONFIG) \
 	  --def $(TOP_RESULTS)/3_place.def --lef $(TOP_VIEWS)/bps_tile.lef --sources $(TOP_ROOT)/signoff/samos_bps.toml \
+	  --pending $(TOP_ROOT)/signoff/pending \
 	  $(addprefix --lef ,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 
 # The check must reject a top with a tile in R0 below the spine, an output on
