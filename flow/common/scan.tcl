@@ -115,6 +115,16 @@ proc scan_stitch {block scan_in scan_out buffer {band_um 4.32}} {
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
+  # A chain must not end on a synchronizer's first stage, whose output would
+  # then reach the scan output as well as its second stage.
+  set last [expr {[llength $flops] - 1}]
+  while {$last > 0 && [string match *meta* [[lindex $flops $last 2] getName]]} {
+    incr last -1
+  }
+  if {$last < [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+  }
+
   if {[port_inner_net $in_term] eq [$in_term getNet]} {
     port_buffer $block $in_term $buffer
   }
