@@ -67,8 +67,8 @@
       "+test=tile_switch +then=grid_change",
       "+test=write_in_use +then=repeat_write",
       "+test=clean_bias +then=fold_bias",
-      "+test=outer_ring_run",
-      "+test=status_reads",
+      "+test=main_reset_pulses +seed=4 +then=outer_ring_run",
+      "+test=held_write_order +seed=5 +cfg_period_ns=17.76 +then=status_reads",
       "+test=port_resets +seed=1",
       "+test=reset_lengths +seed=2 +start=main +verilator+rand+reset+2 +verilator+seed+2"
     ]

@@ -301,7 +301,7 @@ Each reset is active low and asserts asynchronously. The interface document (Sam
      - both lengths
      - both of the above
 
-Both clocks must run while either reset is low, so at power-up both resets are held low for at least their minimum lengths with both clocks running. ``m_axis_tvalid`` is low while ``rst_n`` is low. ``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset falls until the port leaves reset. Either clock may stop while both resets are high, and an access in progress then completes once both clocks run.
+Both clocks must run while either reset is low, so at power-up both resets are held low for at least their minimum lengths with both clocks running. ``m_axis_tvalid`` is low while ``rst_n`` is low. ``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset falls until it acknowledges an access requested after the reset, and at power-up it is undefined until that third edge. Either clock may stop while both resets are high, and an access in progress then completes once both clocks run.
 
 Scan and test mode
 ------------------

@@ -281,7 +281,7 @@ The minimum lengths cover the synchronizers, the registered reset to the tiles a
 
 Symbols sampled while ``rst_n`` is low and at the first five rising edges of ``clk`` after it rises may be dropped. From the sixth edge on, every symbol is processed, and the first is a restart. ``m_axis_tvalid`` is low while ``rst_n`` is low, and symbols in flight when ``rst_n`` falls are lost.
 
-``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset input falls until the ``clk_cfg`` side of the port leaves reset, and no access is performed while the ``clk`` side is in reset. An acknowledge at the first or second edge after the fall is that of an access performed before the reset, and ``rst_n`` then clears what it wrote. After each of its resets the ``clk`` side stays in reset until a handshake with the ``clk_cfg`` side has shown that side's reset from the same fall to have acted (design plan, Clocks, resets and modes), so that no request flag that a reset changed is ever taken for a request. An access cut by a reset before its acknowledge may or may not have been performed in the ``clk`` domain. If the master still holds the request when both resets have ended, the access is performed once more and acknowledged once. Because no register has a read side effect and a repeated write stores the same value, the only visible effect of a repeated write to the profile in use is one more restart. ``rst_cfg_n`` alone leaves the register file and the symbol stream untouched, so traffic continues with no change in any result.
+``cfg_ack`` is low from the third rising edge of ``clk_cfg`` after either reset input falls until it acknowledges an access requested after the reset, and no access is performed while the ``clk`` side is in reset. An acknowledge at the first or second edge after the fall is that of an access performed before the reset, and ``rst_n`` then clears what it wrote. At power-up ``cfg_ack`` is undefined until the third edge. After each of its resets the ``clk`` side stays in reset until a handshake with the ``clk_cfg`` side has shown that side's reset from the same fall to have acted (design plan, Clocks, resets and modes), so that no request flag that a reset changed is ever taken for a request. An access cut by a reset before its acknowledge may or may not have been performed in the ``clk`` domain. If the master still holds the request when both resets have ended, the access is performed once more and acknowledged once. Because no register has a read side effect and a repeated write stores the same value, the only visible effect of a repeated write to the profile in use is one more restart. ``rst_cfg_n`` alone leaves the register file and the symbol stream untouched, so traffic continues with no change in any result.
 
 Scan
 ----

@@ -33,11 +33,29 @@ module samos_bps_tb;
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h001;
+  localparam logic [11:0] ADDR_PHASE = 12'h002;
+  localparam logic [11:0] ADDR_STATE = 12'h004;
   localparam logic [11:0] ADDR_LEARNED_RADIUS = 12'h008;
   localparam logic [11:0] ADDR_PROFILE = 12'h100;
   localparam logic [11:0] ADDR_MODCOD_MAP = 12'h200;
   localparam logic [31:0] ID_VALUE = 32'h4250_5301;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0180;
+
+  // profile 0 as 16APSK 4+12 on 16 tiles, and its two rings in the stream
+  localparam int PROFILE_WORDS = 6;
+  localparam logic [11:0] APSK16_ADDRESS [PROFILE_WORDS] = '{12'h100, 12'h101, 12'h108, 12'h109, 12'h110, 12'h111};
+  localparam logic [31:0] APSK16_DATA [PROFILE_WORDS] = '{32'h0000_02f1, 32'h001a_0000, 32'h8800_3904, 32'h02ab_360c,
+                                                          32'h0000_0329, 32'h0000_0901};
+  localparam real INNER_AMPLITUDE = 491.0;
+  localparam real OUTER_AMPLITUDE = 1400.0;
+  localparam real OUTER_OFFSET = 683.0 / 16384.0;
+
+  // RING 0 of profile 0 with only its anchor flag and point count
+  localparam logic [11:0] ADDR_RING_0 = 12'h108;
+  localparam logic [31:0] ANCHOR_RING = 32'h8000_0004;
+
+  localparam int SPARSE_SPACING = 16;
+  localparam int SPARSE_AFTER_FALL = 70;
 
   localparam int KIND_PORT = 0;
   localparam int KIND_MAIN = 1;
@@ -323,6 +341,83 @@ module samos_bps_tb;
       end
     end
   endtask
+
+  // m_axis_tvalid is low at every edge of clk with rst_n low; reset inputs
+  // change at falling edges or at odd picoseconds, never at a rising edge
+  int main_reset_edges;
+  int edges_since_fall;
+  bit valid_at_last_edge;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      edges_since_fall++;
+      main_reset_edges++;
+      if (m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid %b at edge %0d of clk after rst_n fell, with rst_n low (m_axis_tdata %s)",
+                       m_axis_tvalid, edges_since_fall, beat_fields(m_axis_tdata)));
+      end
+    end else begin
+      edges_since_fall = 0;
+      valid_at_last_edge = m_axis_tvalid;
+    end
+  end
+
+  // The clk_cfg side of the port is in reset from the third edge of clk_cfg
+  // after a reset input falls to the fourth after it rises, and cfg_ack is
+  // low there. The first two edges after a fall may still complete an
+  // access made before it.
+  localparam int RESET_INPUTS = 2;
+  localparam int PORT_ENTRY_EDGE = 3;
+  localparam int PORT_EXIT_EDGE = 4;
+
+  int port_reset_edges;
+  int port_fall_edges [RESET_INPUTS];
+  int port_rise_edges [RESET_INPUTS];
+
+  always @(negedge rst_n) begin
+    port_fall_edges[0] = 0;
+  end
+
+  always @(posedge rst_n) begin
+    port_rise_edges[0] = 0;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    port_fall_edges[1] = 0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    port_rise_edges[1] = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    logic level;
+    string cause;
+    cause = "";
+    for (int input_index = 0; input_index < RESET_INPUTS; input_index++) begin
+      level = input_index == 0 ? rst_n : rst_cfg_n;
+      if (port_fall_edges[input_index] >= 0) begin
+        port_fall_edges[input_index]++;
+      end
+      if (port_rise_edges[input_index] < NEVER) begin
+        port_rise_edges[input_index]++;
+      end
+      if (port_fall_edges[input_index] >= PORT_ENTRY_EDGE &&
+          (level === 1'b0 || port_rise_edges[input_index] <= PORT_EXIT_EDGE)) begin
+        cause = {cause, $sformatf(" edge %0d after %s fell", port_fall_edges[input_index],
+                                  input_index == 0 ? "rst_n" : "rst_cfg_n")};
+        if (level !== 1'b0) begin
+          cause = {cause, $sformatf(" and %0d after it rose", port_rise_edges[input_index])};
+        end
+      end
+    end
+    if (cause != "") begin
+      port_reset_edges++;
+      if (cfg_ack !== 1'b0) begin
+        fail($sformatf("cfg_ack %b with the clk_cfg side of the port in reset, at%s", cfg_ack, cause));
+      end
+    end
+  end
 
   // register port monitor; the master drives with nonblocking assignments
   // at the falling edge, so the values read here are those of the cycle
@@ -869,6 +964,8 @@ module samos_bps_tb;
     logic [31:0] final_value;
     bit acked;
     bit abandoned;
+    bit before_reset;
+    int ack_edge;
     real ack_ns;
     real assert_ns;
     real release_ns;
@@ -919,6 +1016,7 @@ module samos_bps_tb;
           if (cfg_ack) begin
             acked = 1'b1;
             ack_ns = $realtime;
+            ack_edge = port_fall_edges[0] + 1;
             read_data = cfg_rdata;
             @(negedge clk_cfg);
             release_request();
@@ -974,33 +1072,32 @@ module samos_bps_tb;
         end
       end
     end else begin
+
+      // an acknowledge up to the second edge after rst_n fell is that of an
+      // access performed before it, and a later one of an access performed
+      // after both resets
+      before_reset = acked && (ack_ns < assert_ns || ack_edge <= 2);
+      if (acked && !before_reset) begin
+        what = {what, $sformatf(" at edge %0d of clk_cfg after rst_n fell", ack_edge)};
+      end
       if (write) begin
-        if (!acked || ack_ns < assert_ns) begin
+        if (!acked || before_reset) begin
           if (final_value !== cleared) begin
             fail($sformatf("%s: register holds %08h, expected the reset value %08h", what, final_value,
                            cleared));
           end
-        end else if (ack_ns > release_ns + PORT_SETTLE * cfg_period_ns) begin
-          if (final_value !== new_value) begin
-            fail($sformatf("%s: held write lost, register holds %08h, expected %08h", what, final_value,
-                           new_value));
-          end
-        end else if (final_value !== new_value && final_value !== cleared) begin
-          fail($sformatf("%s: register holds %08h, expected %08h or %08h", what, final_value, new_value,
-                         cleared));
+        end else if (final_value !== new_value) begin
+          fail($sformatf("%s: held write lost, register holds %08h, expected %08h", what, final_value,
+                         new_value));
         end
       end else begin
-        if (acked && ack_ns < assert_ns) begin
+        if (before_reset) begin
           if (read_data !== old_value) begin
             fail($sformatf("%s: read returned %08h, expected %08h", what, read_data, old_value));
           end
-        end else if (acked && ack_ns > release_ns + PORT_SETTLE * cfg_period_ns) begin
-          if (read_data !== cleared) begin
-            fail($sformatf("%s: held read returned %08h, expected the reset value %08h", what, read_data,
-                           cleared));
-          end
-        end else if (acked && read_data !== old_value && read_data !== cleared) begin
-          fail($sformatf("%s: read returned %08h, expected %08h or %08h", what, read_data, old_value, cleared));
+        end else if (acked && read_data !== cleared) begin
+          fail($sformatf("%s: held read returned %08h, expected the reset value %08h", what, read_data,
+                         cleared));
         end
         if (final_value !== cleared) begin
           fail($sformatf("%s: register holds %08h, expected the reset value %08h", what, final_value, cleared));
@@ -1068,6 +1165,397 @@ module samos_bps_tb;
     run_case(stream);
     cut_accesses = 1'b0;
     stream_pulse_odds = 0;
+  endtask
+
+  // free-running symbols of MODCOD 0 on the rings of 16APSK 4+12, one in
+  // every cycle and from stream_sparse_from one in SPARSE_SPACING
+  bit stream_running;
+  int stream_sparse_from;
+  int stream_stamps [$];
+
+  task automatic stream_symbols();
+    int point;
+    real amplitude;
+    real turns;
+    forever begin
+      @(negedge clk);
+      if (!stream_running) begin
+        s_axis_tvalid <= 1'b0;
+        break;
+      end
+      if (cycle < stream_sparse_from || (cycle - stream_sparse_from) % SPARSE_SPACING == 0) begin
+        point = $urandom_range(0, 15);
+        amplitude = point < 4 ? INNER_AMPLITUDE : OUTER_AMPLITUDE;
+        turns = point < 4 ? 0.125 + point / 4.0 : OUTER_OFFSET + (point - 4) / 12.0;
+        turns += 0.03;
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= {8'h00, 12'(int'(amplitude * $sin(2.0 * 3.14159265358979 * turns))),
+                         12'(int'(amplitude * $cos(2.0 * 3.14159265358979 * turns)))};
+        stream_stamps.push_back(cycle);
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= $urandom;
+      end
+    end
+  endtask
+
+  task automatic start_stream();
+    output_judged = 1'b0;
+    comparing = 1'b0;
+    stamps.delete();
+    stream_stamps.delete();
+    stream_sparse_from = NEVER;
+    stream_running = 1'b1;
+    fork
+      stream_symbols();
+    join_none
+  endtask
+
+  task automatic stop_stream();
+    stream_running = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // rst_n low for low_ps from now, at any phase of either clock
+  bit main_pulse_busy;
+  int main_pulses;
+
+  task automatic main_reset_at(int low_ps, bit in_traffic);
+    if (in_traffic && valid_at_last_edge !== 1'b1) begin
+      fail("no result left at the last edge of clk before rst_n fell, so the pulse is not in mid-traffic");
+    end
+    main_pulse_busy = 1'b1;
+    main_pulses++;
+    resets_low++;
+    rdata_armed = 1'b0;
+    rst_n = 1'b0;
+    stamps.delete();
+    hold_armed = 1'b0;
+    #(low_ps / 1000.0);
+    rst_n = 1'b1;
+    resets_low--;
+    reset_release_cfg_cycle = cfg_cycle;
+    main_pulse_busy = 1'b0;
+  endtask
+
+  function automatic int odd_ps_below(int limit_ps);
+    return 2 * $urandom_range(0, limit_ps / 2 - 1) + 1;
+  endfunction
+
+  // a reset that falls inside the cycle in which cfg_ack is high, so that
+  // the access completes at the first rising edge after the fall
+  int acknowledges_cut;
+
+  task automatic reset_in_acknowledge(bit main_reset, int low_ps);
+    for (int edges = 0; edges < 4 * (ACK_LIMIT + PORT_RECOVERY); edges++) begin
+      @(negedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        #(odd_ps_below(int'(cfg_period_ns * 500.0)) / 1000.0);
+        acknowledges_cut++;
+        if (main_reset) begin
+          main_reset_at(low_ps, 1'b1);
+        end else begin
+          pulse_resets(KIND_PORT);
+        end
+        return;
+      end
+    end
+    fail("no acknowledge came for a reset to fall in");
+  endtask
+
+  // rst_n pulses of 8 to 16 cycles in full-rate traffic on 16 tiles, each
+  // falling and rising at a random phase, some in the acknowledge of a read
+  // or a write; between them profile 0 is written again with rst_cfg_n
+  // pulses across and in the acknowledge of its writes
+  task automatic main_reset_pulses();
+    int pulses;
+    int low_ps;
+    int clk_ps;
+    int first_main_edges;
+    int first_port_edges;
+    int word;
+    bit write_cut;
+    logic [31:0] unused;
+    if (!$value$plusargs("pulses=%d", pulses)) begin
+      pulses = 12;
+    end
+    clk_ps = int'(clk_period_ns * 1000.0);
+    watchdog_limit = cycle + pulses * 3000 + 10000;
+    first_main_edges = main_reset_edges;
+    first_port_edges = port_reset_edges;
+    acknowledges_cut = 0;
+    main_pulses = 0;
+    start_stream();
+
+    for (int index = 0; index < PROFILE_WORDS; index++) begin
+      cfg_write(APSK16_ADDRESS[index], APSK16_DATA[index]);
+    end
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      repeat (LATENCY + 16) @(negedge clk);
+
+      // rst_n alone, in the acknowledge of a STATE read or of a write, or at any time
+      low_ps = MAIN_RESET_CYCLES * clk_ps + 2 * $urandom_range(1, MAIN_RESET_CYCLES * clk_ps / 2);
+      word = (pulse / 4) % PROFILE_WORDS;
+      write_cut = pulse % 4 == 3;
+      if (pulse % 2 == 1) begin
+        main_pulse_busy = 1'b1;
+        fork
+          reset_in_acknowledge(1'b1, low_ps);
+        join_none
+        if (write_cut) begin
+          cfg_write(APSK16_ADDRESS[word], APSK16_DATA[word]);
+        end else begin
+          cfg_access(1'b0, ADDR_STATE, 32'h0, unused);
+        end
+      end else begin
+        @(posedge clk);
+        #(odd_ps_below(clk_ps) / 1000.0);
+        main_reset_at(low_ps, 1'b1);
+      end
+      wait (!main_pulse_busy);
+
+      // the write completed before the reset, which cleared it
+      if (write_cut) begin
+        cfg_check(APSK16_ADDRESS[word], 32'h0, $sformatf("write acknowledged at the first edge after rst_n pulse %0d fell",
+                                                         pulse + 1));
+      end
+
+      // The register file is back at its reset values. Each write of profile
+      // 0 is performed, whether rst_cfg_n cuts it or falls in its acknowledge.
+      for (int index = 0; index < PROFILE_WORDS; index++) begin
+        case ((index + pulse) % 3)
+          0: begin
+            port_pulse_busy = 1'b1;
+            fork
+              reset_in_acknowledge(1'b0, 0);
+            join_none
+          end
+          1: begin
+            port_pulse_busy = 1'b1;
+            fork
+              begin
+                repeat ($urandom_range(0, 40)) @(negedge clk);
+                pulse_resets(KIND_PORT, PORT_RESET_CYCLES + $urandom_range(0, 1));
+              end
+            join_none
+          end
+          default: ;
+        endcase
+        cfg_write(APSK16_ADDRESS[index], APSK16_DATA[index]);
+        wait (!port_pulse_busy);
+      end
+      for (int index = 0; index < PROFILE_WORDS; index++) begin
+        cfg_check(APSK16_ADDRESS[index], APSK16_DATA[index], $sformatf("profile 0 after rst_n pulse %0d", pulse + 1));
+      end
+    end
+    stop_stream();
+    $display("rst_n pulses in traffic %0d: m_axis_tvalid low at all %0d edges of clk with rst_n low", main_pulses,
+             main_reset_edges - first_main_edges);
+    $display("cfg_ack low at all %0d edges of clk_cfg with the port in reset, %0d resets falling in an acknowledge",
+             port_reset_edges - first_port_edges, acknowledges_cut);
+  endtask
+
+  // A write to RING 0 of profile 0 is held across two resets, the second an
+  // rst_n pulse of minimum length falling fall_ps after the write was
+  // presented at a falling edge of clk_cfg. With first_kind KIND_PORT the
+  // write is presented as rst_cfg_n rises after its minimum length, and with
+  // KIND_MAIN it is presented first and an rst_n pulse falls first_ps later.
+  localparam int ORDERS = 2;
+
+  int held_trials [ORDERS];
+  int held_acked_before [ORDERS];
+  int held_locked [ORDERS];
+  int held_anchors_min [ORDERS];
+  int held_anchors_max [ORDERS];
+
+  task automatic held_write_trial(int first_kind, int first_ps, int fall_ps);
+    int order;
+    int clk_ps;
+    int low_ps;
+    int fall_cycle;
+    int ack_seen;
+    int ack_edge;
+    int start;
+    int state_request;
+    int later;
+    int fill;
+    int anchors;
+    bit locked;
+    logic [31:0] phase_word;
+    logic [31:0] state_word;
+    string what;
+
+    order = first_kind == KIND_PORT ? 0 : 1;
+    clk_ps = int'(clk_period_ns * 1000.0);
+    low_ps = MAIN_RESET_CYCLES * clk_ps;
+    if (first_kind == KIND_MAIN && fall_ps < first_ps + low_ps + clk_ps) begin
+      fail($sformatf("rst_n pulses at %0d and %0d ps after the write overlap", first_ps, fall_ps));
+    end
+
+    // both resets long past, traffic at full rate
+    stream_sparse_from = NEVER;
+    repeat (ACK_LIMIT) @(negedge clk_cfg);
+    stream_stamps.delete();
+
+    if (first_kind == KIND_PORT) begin
+      port_pulses++;
+      resets_low++;
+      rdata_armed = 1'b0;
+      rst_cfg_n = 1'b0;
+      repeat (PORT_RESET_CYCLES) @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+      resets_low--;
+      reset_release_cfg_cycle = cfg_cycle;
+      what = $sformatf("rst_n falling %0.3f cycles of clk_cfg after rst_cfg_n rose",
+                       fall_ps / (cfg_period_ns * 1000.0));
+    end else begin
+      @(negedge clk_cfg);
+      what = $sformatf("rst_n falling %0.3f and %0.3f cycles of clk_cfg after the write was presented",
+                       first_ps / (cfg_period_ns * 1000.0), fall_ps / (cfg_period_ns * 1000.0));
+    end
+    cfg_req <= 1'b1;
+    cfg_we <= 1'b1;
+    cfg_addr <= ADDR_RING_0;
+    cfg_wdata <= ANCHOR_RING;
+    start = cfg_cycle;
+    fall_cycle = NEVER;
+    fork
+      if (first_kind == KIND_MAIN) begin
+        #(first_ps / 1000.0);
+        main_reset_at(low_ps, 1'b1);
+      end
+      begin
+        #(fall_ps / 1000.0);
+        fall_cycle = cycle;
+        stream_sparse_from = cycle + SPARSE_AFTER_FALL;
+        main_reset_at(low_ps, first_kind == KIND_PORT);
+      end
+      forever begin
+        @(negedge clk_cfg);
+        if (cfg_ack === 1'b1) begin
+          if (fall_cycle == NEVER) begin
+            fail($sformatf("%s: write acknowledged before the last rst_n fell", what));
+          end
+          ack_seen = cycle;
+          ack_edge = port_fall_edges[0] + 1;
+          break;
+        end
+        if (resets_low == 0 && fall_cycle != NEVER && cfg_cycle > ack_deadline(start)) begin
+          fail($sformatf("%s: no acknowledge of the held write within %0d cycles of clk_cfg", what,
+                         cfg_cycle - start));
+        end
+      end
+    join
+    access_count++;
+    accesses_cut++;
+    @(negedge clk_cfg);
+    release_request();
+
+    cfg_access(1'b0, ADDR_PHASE, 32'h0, phase_word);
+    cfg_access(1'b0, ADDR_STATE, 32'h0, state_word);
+    state_request = request_cycle;
+
+    // Each performance restarts the next symbol with the anchor flag set,
+    // after which every symbol counts towards fill and anchors alike. With
+    // the register file reset, no estimate is usable before that restart.
+    locked = phase_word[16];
+    fill = int'(state_word[8:4]);
+    anchors = int'(state_word[21:16]);
+    later = 0;
+    foreach (stream_stamps[index]) begin
+      if (stream_stamps[index] > ack_seen && stream_stamps[index] + 10 <= state_request) begin
+        later++;
+      end
+    end
+    what = $sformatf("%s: acknowledge at edge %0d of clk_cfg after the last fall, PHASE %08h, STATE %08h (fill %0d, anchors %0d), %0d symbols between the acknowledge and the STATE read",
+                     what, ack_edge, phase_word, state_word, fill, anchors, later);
+    if (state_word[2:0] != 3'd0 || anchors > 32 || fill > 16) begin
+      fail($sformatf("%s: not a STATE of profile 0", what));
+    end
+
+    // an acknowledge at the first or second edge is that of a performance
+    // that the last reset has cleared
+    if (ack_edge <= 2) begin
+      if (anchors != 0) begin
+        fail($sformatf("%s: performed after both resets, though acknowledged before the last", what));
+      end
+      held_acked_before[order]++;
+      return;
+    end
+    if (anchors == 0) begin
+      fail($sformatf("%s: held write not performed after both resets", what));
+    end
+    if (fill != (anchors < 16 ? anchors : 16)) begin
+      fail($sformatf("%s: fill and anchors count from different restarts, so the write was performed more than once",
+                     what));
+    end
+    if (locked && anchors < 16) begin
+      fail($sformatf("%s: locked by a restart before the last one, so the write was performed more than once",
+                     what));
+    end
+    if (anchors < (later < 32 ? later : 32)) begin
+      fail($sformatf("%s: restarted after the acknowledge, so the write was performed more than once", what));
+    end
+    held_trials[order]++;
+    held_locked[order] += locked;
+    held_anchors_min[order] = anchors < held_anchors_min[order] ? anchors : held_anchors_min[order];
+    held_anchors_max[order] = anchors > held_anchors_max[order] ? anchors : held_anchors_max[order];
+  endtask
+
+  // the last fall of rst_n swept in steps of 1/steps of a clk_cfg cycle
+  task automatic held_write_sweep(int first_kind, string prefix, real first, real last, int steps);
+    int cfg_ps;
+    int first_ps;
+    int fall_ps;
+    int trials;
+    real first_fall;
+    cfg_ps = int'(cfg_period_ns * 1000.0);
+    first_fall = 0.0;
+    if (first_kind == KIND_MAIN && !$value$plusargs({prefix, "pulse=%f"}, first_fall)) begin
+      first_fall = 1.0;
+    end
+    first_ps = int'(first_fall * cfg_ps);
+    first_ps = first_ps - first_ps % 2 + 1;
+    trials = int'((last - first) * steps) + 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      fall_ps = int'((first + real'(trial) / steps) * cfg_ps);
+      held_write_trial(first_kind, first_ps, fall_ps - fall_ps % 2 + 1);
+    end
+  endtask
+
+  task automatic held_write_order();
+    real first [ORDERS];
+    real last [ORDERS];
+    int steps [ORDERS];
+    int trials;
+    string prefix [ORDERS];
+    prefix = '{"", "pair_"};
+    first = '{0.5, 2.5};
+    last = '{5.5, 5.0};
+    steps = '{16, 16};
+    trials = 0;
+    for (int order = 0; order < ORDERS; order++) begin
+      void'($value$plusargs({prefix[order], "fall_first=%f"}, first[order]));
+      void'($value$plusargs({prefix[order], "fall_last=%f"}, last[order]));
+      void'($value$plusargs({prefix[order], "fall_steps=%d"}, steps[order]));
+      trials += int'((last[order] - first[order]) * steps[order]) + 1;
+      held_trials[order] = 0;
+      held_acked_before[order] = 0;
+      held_locked[order] = 0;
+      held_anchors_min[order] = NEVER;
+      held_anchors_max[order] = 0;
+    end
+    watchdog_limit = cycle + trials * int'(70 * cfg_period_ns / clk_period_ns) + 10000;
+    start_stream();
+    held_write_sweep(KIND_PORT, prefix[0], first[0], last[0], steps[0]);
+    held_write_sweep(KIND_MAIN, prefix[1], first[1], last[1], steps[1]);
+    stop_stream();
+    $display("held write across rst_cfg_n and then rst_n: rst_n falling %0.3f to %0.3f cycles of clk_cfg after rst_cfg_n rose in steps of 1/%0d, the write performed once after both resets in %0d trials and acknowledged before the last reset in %0d, anchors %0d to %0d at the STATE read, locked at the PHASE read in %0d",
+             first[0], last[0], steps[0], held_trials[0], held_acked_before[0], held_anchors_min[0],
+             held_anchors_max[0], held_locked[0]);
+    $display("held write across two rst_n pulses: the second falling %0.3f to %0.3f cycles of clk_cfg after the write was presented in steps of 1/%0d, the write performed once after both resets in %0d trials and acknowledged before the last reset in %0d, anchors %0d to %0d at the STATE read, locked at the PHASE read in %0d",
+             first[1], last[1], steps[1], held_trials[1], held_acked_before[1], held_anchors_min[1],
+             held_anchors_max[1], held_locked[1]);
   endtask
 
   // minimum resets in traffic, then whole cases
@@ -1205,6 +1693,15 @@ module samos_bps_tb;
     trials_acked_before = 0;
     trials_acked_after = 0;
     trials_abandoned = 0;
+    main_reset_edges = 0;
+    port_reset_edges = 0;
+    edges_since_fall = 0;
+    port_fall_edges = '{-1, -1};
+    port_rise_edges = '{NEVER, NEVER};
+    valid_at_last_edge = 1'b0;
+    stream_running = 1'b0;
+    stream_sparse_from = NEVER;
+    main_pulse_busy = 1'b0;
     case_name = "none";
 
     // plusargs
@@ -1223,8 +1720,20 @@ module samos_bps_tb;
     if (!$value$plusargs("start=%s", start)) begin
       start = "both";
     end
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns)) begin
+      cfg_period_ns = 4.0;
+    end
     void'($urandom(seed));
-    cfg_period_ns = 4.0;
+
+    // Half periods of clk_cfg in whole multiples of 4 ps keep its edges at
+    // 2 ps modulo 4, off those of clk, and leave odd picoseconds free for
+    // reset edges that meet neither clock.
+    if (int'(cfg_period_ns * 1000.0) % 8 != 0) begin
+      fail($sformatf("+cfg_period_ns=%0.4f is no multiple of 8 ps", cfg_period_ns));
+    end
+    if (cfg_period_ns < clk_period_ns) begin
+      fail($sformatf("clk_cfg at %0.3f ns is faster than clk at %0.3f ns", cfg_period_ns, clk_period_ns));
+    end
 
     // keep the edges of clk_cfg off those of clk at the 1 ps grid
     cfg_phase_ns = (8 * $urandom_range(13, 487) + 2) / 1000.0;
@@ -1237,6 +1746,8 @@ module samos_bps_tb;
     case (test_name)
       "port_resets": port_resets();
       "reset_lengths": reset_lengths();
+      "main_reset_pulses": main_reset_pulses();
+      "held_write_order": held_write_order();
       default: run_case(test_name);
     endcase
     if ($value$plusargs("then=%s", further)) begin
