@@ -31,7 +31,9 @@ Every figure comes from run `release-1.1`: one `make signoff` on a clean clone o
 
 ## Status
 
-This is release 1.1, at commit 6fe8d2b, with the RTL frozen at commit 84bff51. The release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
+Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
+
+The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times. No layout of the current RTL has passed sign-off yet.
 
 The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails on this layout, which `signoff/pending` lists; `runs/signoff.csv` holds the window's power of both levels' release layouts (174.49 and 9.10 mW). Most of the drop lay on the rails between M5 straps 10.8 um apart, so the top's M5 straps now stand 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The first `make signoff` with the denser grid (run `top-grid-1`, on a clean clone of cb2040a, where the 3.6 um pitch began at the front end's strip) stopped at the routed clock-tree slew check: a register-file leaf across the strip's edge took four times its wire and 116.6 ps of slew. The grid over the register file is now that of release 1.1, and the top has to be built and signed off again.
 
@@ -81,7 +83,7 @@ Each stage appends its wall time and thread count to `times.txt` in its level's 
 | tile, 4 threads and 8 for routing | 0.9 | 1.3 | 2.7 | 2.0 | 3.1 | 10.2 | - | 2.3, views 4.1 |
 | top, 4 threads and 14 for routing and the ECO | 2.2 | 5.6 | 7.4 | 10.3 | 43.9 | 50.6 | 18.4 | 8.9 |
 
-The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 30.8 minutes on a clean clone of cb2040a beside the tile's flow of `top-grid-1`, and 34.9 minutes on a clean clone of 469fbdb beside a global route of the top.
+The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 38.9 minutes on a clean clone of 09b37bc, beside the tile's flow and sign-off run of `release-1.2`.
 
 ## Layout of the repository
 
@@ -103,6 +105,7 @@ The tile reached its views after 27 minutes and the top's flow took 148 minutes 
 The figures below come from run `release-1.1` unless a line names another run.
 
 - The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check stands in `signoff/pending`. The grid of the current commit, with M5 straps 3.6 um apart east of the register file, reads 1.52% and 1.50% in OpenROAD's own drop analysis on release 1.1's placement (`runs/top-grid-1.rst`); no layout with it has been built or signed off.
+- The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst is the decision half of the loop, from a radius register to the ring register, at +21.3 ps, and the update half reads +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. Routing took 4.3 ps from the tracker (+17.0 ps at sign-off). The worst path of the routed top is the minimum tree's column compare (+5.7 ps at sign-off, +21.7 ps after the clock-tree stage of `top-landing-7`).
 - The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. Run `top-grid-1` was: with the same placement and clock tree, its global routes changed with the grid and two register-file leaves read 116.6 and 67.9 ps. Global routing sends such leaves five to ten times their half-perimeter in both runs (guides of 158 to 203 um for 17 to 18 um), and in every run takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion (GRT-0273). No change has been made to the crowding or to the routing of those leaves.
 - The global-route stage's hold repair stops short of its 16 ps margin (+2.4 ps at FF), so the ECO still adds hold buffers (26 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage, 2,792 of them on scan inputs of the register file's word registers. A hold margin of 8 ps in place of 16 left 7,122 in a scratch run of the clock-tree stage, and the margin was not changed.
