@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.1, at commit 6fe8d2b. The views are written from the final databases that ``make signoff`` built from an empty build folder in run ``release-1.1``, which gave SIGNOFF PASS at both levels. The top misses its share of the static drop at full load (Static IR drop), so the macro is not fit for integration on that count, and the other targets that the release does not meet stand in the README's list of open items.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.1, at commit 6fe8d2b. The views are written from the final databases that ``make signoff`` built from an empty build folder in run ``release-1.1``, which gave SIGNOFF PASS at both levels. The top misses its share of the static drop at full load (Static IR drop), so the macro is not fit for integration on that count, and the other targets that the release does not meet stand in the README's list of open items. The views of release 1.1 have the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times. The interface document and these notes describe the RTL of 53019cd, which mends both and has no signed-off layout yet.
 
 Outline
 -------

@@ -33,7 +33,7 @@ Every figure comes from run `release-1.1`: one `make signoff` on a clean clone o
 
 Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
 
-The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times. No layout of the current RTL has passed sign-off yet.
+The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times. No layout of the current RTL has passed sign-off yet. Run `release-1.2`, one `make signoff` on a clean clone of 09b37bc, signed off the tile again (SIGNOFF PASS, and `--release`), took the top through global routing with no overflow, setup +0.1 ps at SS and hold +11.3 ps at FF, and was stopped in the top's detailed routing (`runs/release-1.2.rst`).
 
 The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails on this layout, which `signoff/pending` lists; `runs/signoff.csv` holds the window's power of both levels' release layouts (174.49 and 9.10 mW). Most of the drop lay on the rails between M5 straps 10.8 um apart, so the top's M5 straps now stand 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The first `make signoff` with the denser grid (run `top-grid-1`, on a clean clone of cb2040a, where the 3.6 um pitch began at the front end's strip) stopped at the routed clock-tree slew check: a register-file leaf across the strip's edge took four times its wire and 116.6 ps of slew. The grid over the register file is now that of release 1.1, and the top has to be built and signed off again.
 
