@@ -357,7 +357,7 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
    * - ``release-1.2``
      - both
      - 09b37bc, RTL of 53019cd
-     - ``make signoff`` from an empty build folder: the tile to SIGNOFF PASS and ``--release`` (its layout that of ``release-1.1``), the top through global routing; stopped in detailed routing when the session ended
+     - ``make signoff`` from an empty build folder: the tile to SIGNOFF PASS and ``--release`` (its layout that of ``release-1.1``), the top through global routing; stopped in detailed routing
      - +0.1 at global route (tile +13.8)
      - 0
      - +11.3 at global route (tile +9.1)

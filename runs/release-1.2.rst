@@ -1,7 +1,7 @@
 Release 1.2 attempt: make signoff on the RTL of 53019cd, stopped in the top's detailed routing
 =============================================================================================
 
-Run ``release-1.2`` is one ``make signoff`` on a clean clone of commit 09b37bc, with its ``build/`` linked to an empty folder, on this machine (15 cores, 48 GB). It started at 19:43:42 UTC. The RTL is that of the freeze at 53019cd: ``m_axis_tvalid`` low while ``rst_n`` is low, and the register port's four-phase reset handshake. The top's grid is that of 469fbdb, with M5 straps 10.8 um apart over the register file and 3.6 um apart east of it. The run was stopped at about 00:35 UTC, in the fourth iteration of the top's detailed routing, when the working session ended, so the top reached neither the routed clock-tree slew check nor its sign-off. Continuous integration (``.ci/run`` on a clean clone of 09b37bc, 38.9 minutes) ran beside the tile's flow and sign-off run, and the tile's ``--release`` run (2 jobs) beside the top's clock-tree and global-route stages, so every stage here ran slower than in ``release-1.1``.
+Run ``release-1.2`` is one ``make signoff`` on a clean clone of commit 09b37bc, with its ``build/`` linked to an empty folder, on this machine (15 cores, 48 GB). It started at 19:43:42 UTC. The RTL is that of the freeze at 53019cd: ``m_axis_tvalid`` low while ``rst_n`` is low, and the register port's four-phase reset handshake. The top's grid is that of 469fbdb, with M5 straps 10.8 um apart over the register file and 3.6 um apart east of it. The run was stopped at about 00:35 UTC, in the fourth iteration of the top's detailed routing, so the top reached neither the routed clock-tree slew check nor its sign-off. Continuous integration (``.ci/run`` on a clean clone of 09b37bc, 38.9 minutes) ran beside the tile's flow and sign-off run, and the tile's ``--release`` run (2 jobs) beside the top's clock-tree and global-route stages, so every stage here ran slower than in ``release-1.1``.
 
 The tile
 --------
