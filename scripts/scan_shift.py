@@ -231,7 +231,8 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=600)
+    # the top's Verilator build took 620 s beside the top's sign-off run
+    parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     start = time.time()
