@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). This is release 1.1, at commit 6fe8d2b. The views are written from the final databases that ``make signoff`` built from an empty build folder in run ``release-1.1``, which gave SIGNOFF PASS at both levels. The top misses its share of the static drop at full load (Static IR drop), so the macro is not fit for integration on that count, and the other targets that the release does not meet stand in the README's list of open items. The views of release 1.1 have the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times. The interface document and these notes describe the RTL of 53019cd, which mends both and has no signed-off layout yet.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). The views are written from the final databases of run ``release-1.2``, on the RTL of 53019cd, which these notes and the interface document describe. In that run the tile gave SIGNOFF PASS and the top passed every check of sign-off but its static drop at full load (Static IR drop), so the top is not signed off and the macro is not fit for integration on that count. The other targets that are not met stand in the README's list of open items. The last signed-off release, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times.
 
 Outline
 -------
@@ -157,24 +157,22 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
    * - tile
      - 0.5%
      - VDD 0.28%, VSS 0.26% (9.1 mW)
-     - ``release-1.1``
+     - ``release-1.2``
    * - top
      - 2.0%
-     - VDD 2.91%, VSS 2.83% (174.5 mW with the tiles), not met
-     - ``release-1.1``
+     - VDD 2.59%, VSS 2.63% (173.2 mW with the tiles), not met
+     - ``release-1.2``
    * - sum
      - 2.5%
-     - VDD 3.19%, VSS 3.09%, not met
-     - ``release-1.1``
+     - VDD 2.87%, VSS 2.88%, not met
+     - ``release-1.2``
 
-The figures were read by ``signoff run --only power,ir`` on the release run's layout with the load window set. The release run itself read the drop at the power averaged over the whole workload run (114.4 mW), VDD 1.94% and VSS 1.95% at the top and 0.23% and 0.17% in the tile, and passed on them. The top's drop comes from its own current: with the tiles at their whole-run power it reads within 0.003 points of the figures above.
-
-The top's drop builds up on M1 in the spine between x = 107 and 130 um, under the symbol delay line and the tiles' clock branch, and under the tiles farthest from a bump of their rail. The worst points are clock buffers of the symbol delay line, at (129.8, 150.9) um on VDD and (117.6, 150.1) um on VSS at full load.
+The top's worst points are the tiles' nodes. Sign-off's analysis gives each tile one node, at its centre, and those nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um. How the analysis brings a tile's current to its node has not been established, so the figures of the tile nodes are not yet split between the top's grid over the tiles and the model of the tile.
 
 Power
 -----
 
-Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (the hand-off's power report of ``release-1.1``):
+Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics, from the hand-off's power report of ``release-1.1``. The power report was not produced for ``release-1.2``, because the Verilator build of the testbench with its final netlists stopped with an internal error. Sign-off's power of ``release-1.2`` over the load window is 173.2 mW, 145.6 mW of it in the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +225,12 @@ Clocks
      - 27 ps and 10 ps
      - asynchronous to ``clk``
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (54.7 ps at worst in ``release-1.1``). The mean insertion delay from the ``clk`` pin to the top's registers is 585.4 ps at SS, 439.2 ps at TT and 354.8 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (38.0 ps at worst in ``release-1.2``). The mean insertion delay from the ``clk`` pin to the top's registers is 566.8 ps at SS, 425.2 ps at TT and 343.5 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 34.0 ps at SS in ``release-1.1``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 39.0 ps at SS in ``release-1.2``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +325,12 @@ Mission mode holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1,
      - ``clk_cfg``
      - the ``clk_cfg`` flops
 
-In ``release-1.1`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 in each of the chains 0 to 15 (the tile's and 483 of the top's ``clk`` flops) and 87 in the configuration chain, 48,743 scan flops in all, shifted in 3,297 cycles at 10 ns.
+In ``release-1.2`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 or 3,042 in each of the chains 0 to 15 (the tile's and 483 or 484 of the top's ``clk`` flops) and 89 in the configuration chain, 48,747 scan flops in all, shifted in 3,298 cycles at 10 ns.
 
 Views
 -----
 
-``make handoff`` writes the views from the final databases into ``build/handoff/``, with a README that names the source of each file and a SHA256SUMS list.
+``make handoff`` writes the views from the final databases into ``build/handoff/``, with a README that names the source of each file and a SHA256SUMS list. In ``release-1.2`` it wrote every view of the table below and then stopped at its power part (Power), so that run's hand-off has no power report, README or SHA256SUMS list.
 
 .. list-table::
    :header-rows: 1

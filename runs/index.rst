@@ -356,13 +356,13 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - top-grid-1.rst
    * - ``release-1.2``
      - both
-     - 09b37bc, RTL of 53019cd
-     - ``make signoff`` from an empty build folder: the tile to SIGNOFF PASS and ``--release`` (its layout that of ``release-1.1``), the top through global routing; stopped in detailed routing
-     - +0.1 at global route (tile +13.8)
+     - 09b37bc and 3a18817, RTL of 53019cd; the top's second sign-off run at 7f10299
+     - GDS of both levels by ``make signoff`` from an empty build folder, stopped in the top's detailed routing and continued; tile SIGNOFF PASS and ``--release``; top SIGNOFF FAIL on its static drop and record, then SIGNOFF OPEN with the drop listed (VDD 2.59%, VSS 2.63%)
+     - +7.4 (tile +13.8)
+     - 0 (tile 0)
+     - +8.3 (tile +9.1)
      - 0
-     - +11.3 at global route (tile +9.1)
      - 0
-     - 1,127 after the third detailed-route iteration
-     - -
-     - -
+     - 69,261 placed at the top (sign-off's count), 19,247 in each tile
+     - 8,819.9 of top cells, 2,604.5 in each tile
      - release-1.2.rst

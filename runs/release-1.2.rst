@@ -1,12 +1,14 @@
-Release 1.2 attempt: make signoff on the RTL of 53019cd, stopped in the top's detailed routing
-=============================================================================================
+Release 1.2 attempt: the RTL of 53019cd through sign-off, open on the top's static drop
+=======================================================================================
 
-Run ``release-1.2`` is one ``make signoff`` on a clean clone of commit 09b37bc, with its ``build/`` linked to an empty folder, on this machine (15 cores, 48 GB). It started at 19:43:42 UTC. The RTL is that of the freeze at 53019cd: ``m_axis_tvalid`` low while ``rst_n`` is low, and the register port's four-phase reset handshake. The top's grid is that of 469fbdb, with M5 straps 10.8 um apart over the register file and 3.6 um apart east of it. The run was stopped at about 00:35 UTC, in the fourth iteration of the top's detailed routing, so the top reached neither the routed clock-tree slew check nor its sign-off. Continuous integration (``.ci/run`` on a clean clone of 09b37bc, 38.9 minutes) ran beside the tile's flow and sign-off run, and the tile's ``--release`` run (2 jobs) beside the top's clock-tree and global-route stages, so every stage here ran slower than in ``release-1.1``.
+Run ``release-1.2`` is one ``make signoff`` started on a clean clone of commit 09b37bc, with its ``build/`` linked to an empty folder, on this machine (15 cores, 48 GB). It started at 19:43:42 UTC on 27 December and was stopped at about 00:35 UTC, in the fourth iteration of the top's detailed routing, when the session ended. ``make signoff`` was then started again in the same clone and build folder at 01:04 UTC on 28 December, with the clone moved to commit 3a18817, whose changes since 09b37bc are documents and ``signoff/pending`` only. Every stage whose inputs had not changed kept its result, so the run went on from the top's detailed routing, which started afresh from the global-route database. The RTL is that of the freeze at 53019cd: ``m_axis_tvalid`` low while ``rst_n`` is low, and the register port's four-phase reset handshake. The top's grid is that of 469fbdb, with M5 straps 10.8 um apart over the register file and 3.6 um apart east of it.
+
+Every layout stage and the tile's sign-off passed. The top's sign-off run failed on two checks: its static drop (``ir``) and the record of its figures (``record``). The top is therefore not signed off, and the release is not made.
 
 The tile
 --------
 
-The tile's RTL and flow are those of release 1.1, apart from the scan stitch's rule that a chain never ends on a synchronizer's first stage, which does not touch the tile's chain. The run rebuilt its layout with the same figures at every stage and in sign-off, and the tile's views were done 47 minutes after the start (27 in ``release-1.1``).
+The tile's RTL and flow are those of release 1.1, and the run rebuilt its layout with the same figures at every stage and in sign-off. Its views were done 47 minutes after the start (27 in ``release-1.1``), beside a run of continuous integration.
 
 .. code-block:: text
 
@@ -15,7 +17,7 @@ The tile's RTL and flow are those of release 1.1, apart from the scan stitch's r
    drop            0.28% (1.96 mV) over the load window, 9.10 mW
    SIGNOFF PASS bps_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release, 21:06 to 21:47)
 
-The ``--release`` run's ``report.json`` has ``"release": true`` and nothing open. The tile's mutants scored 100% over all modules and in control logic, and its bench took the twelve runs of 09b37bc, among them ``main_reset_pulses`` and ``held_write_order``.
+The tile's whole sign-off run passed again when ``make signoff`` was started the second time.
 
 The top
 -------
@@ -28,7 +30,7 @@ The top
      - figures
    * - synthesis
      - 3.9 minutes
-     -
+     - 47,431 cells
    * - floorplan
      - 9.3 minutes
      - scan chains of 483 or 484 top flops after each tile, 89 flops in the configuration chain
@@ -37,19 +39,91 @@ The top
      -
    * - clock tree
      - 17.1 minutes
-     - tracker setup +19.6 ps at SS into and out of ``u_ring_track`` (+21.3 ps in ``release-1.1``); setup +16.1 ps at SS, hold +16.0 ps at FF; worst register clock-pin slew 40.0 ps on the leaves' wire model
+     - tracker setup +19.6 ps at SS into and out of ``u_ring_track`` (+21.3 ps in ``release-1.1``); setup +16.1 ps at SS, hold +16.0 ps at FF
    * - global route
      - 106.2 minutes, 74.2 of them in the first global route
-     - no overflow, 532,802 um of wire (552,266 in ``top-grid-1``); the spaced rule taken off 212 clock nets in 15 rounds of 30 extra iterations, most of them register-file leaves (about 200 in 7 to 9 rounds before); setup -127.6 ps at the route, +0.1 ps after repair, on the tracker; hold +11.3 ps at FF after 1,654 hold buffers, short of the stage's 16 ps margin
+     - no overflow, 532,802 um of wire; the spaced rule taken off 212 clock nets in 15 rounds of 30 extra iterations; setup +0.1 ps at SS and hold +11.3 ps at FF after 1,654 hold buffers
    * - detailed route
-     - stopped after about 92 minutes
-     - 18,638 violations after the first iteration (38 minutes), 2,037 after the second, 1,127 after the third (16 minutes), stopped in the fourth
+     - 122.8 minutes (the second start)
+     - violations by iteration 18,638, 2,037, 1,127, 9, 6, 1, 0; 421,278 um of wire
+   * - routed clock-tree slew check
+     - in the ECO stage
+     - worst register pin 38.0 ps at TT, no leaf pin over 55 ps (54.7 ps in ``release-1.1``)
+   * - ECO
+     - 39.8 minutes
+     - setup +2.2 ps and hold +3.7 ps on the extracted routed top; 4 slew buffers, 9 hold buffers and 1 threshold swap; 24 nets routed again in five rounds, then a second pass with nothing to repair; setup +7.4 ps at SS and hold +8.3 ps at FF after it
+   * - final
+     - 10.2 minutes
+     -
 
-The new reset logic placed and timed without trouble. On a placement of the same RTL in another build folder, the path from the asynchronous stage of the ``rst_n`` synchronizer to ``m_axis_tvalid`` read +99.1 ps at SS with ideal clocks, and the crossings and structure checks of sign-off passed on that placed netlist with the crossing list of 09b37bc (10 of 10 and 7 of 7 items).
+Detailed routing took 116 minutes in its own count, against 50.6 in ``release-1.1`` and 57.1 in ``top-grid-1``, for about the same violations after each iteration. Its threads were busy for 22.9 of their 27.1 hours. Beside it ran the tile's sign-off run and, until 02:51, a second ``make signoff`` at a lower priority (see below). Global routing also needed 15 rounds of extra iterations, against 9 in ``release-1.1`` and 7 in ``top-grid-1``. The cause of both has not been found.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1176 s
+           fail drop/VDD: 2.5869 % (at most 2), 18.1 mV at g_tile[14].u_tile (291.769, 108)
+           fail drop/VSS: 2.627 % (at most 2), 18.4 mV at g_tile[3].u_tile (34.092, 34.02)
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 405, recorded as 401 (within 0.02)
+   SIGNOFF FAIL samos_bps (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record's miss follows from the RTL of 53019cd, whose four new synchronizer flops add four endpoints under the crossing exceptions. The ``ir`` item is a new finding, described below. The top's IR row was listed again in ``signoff/pending`` (commit 7f10299), and a whole sign-off run of the top on the same layout with ``--record`` renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.5869 % (at most 2), 18.1 mV at g_tile[14].u_tile (291.769, 108) [open: ...]
+           fail drop/VSS: 2.627 % (at most 2), 18.4 mV at g_tile[3].u_tile (34.092, 34.02) [open: ...]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN samos_bps (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+It ran from 04:47 to 05:29 UTC at 12 jobs, DRC the longest of its checks. Against release 1.1's record the figures moved as follows:
+
+.. code-block:: text
+
+                         release-1.1   release-1.2
+   setup_slack_ns        0.005733      0.007436     the register port's read data, +7.4 ps
+   hold_slack_ns         0.008646      0.008288
+   power_mw              174.488       173.204      over the load window, TT
+   cell_area_um2         8795.06       8819.88
+   synth_cells           47058         47431
+   timed_endpoints       33345         33361
+   excepted_endpoints    401           405
+   wire_length_um        427077        421251
+
+The scan shift check ran beside the first sign-off run of the top and failed, because its Verilator build of the top took 620 s against a time-out of 600 s. Commit 7f10299 raises the time-out to 1800 s. The project's own checks (``make signoff-checks-flow``: scan shift, four-state, clock gates and every bad case) then passed beside the second sign-off run of the top, and the hand-off with its power check and flat timing ran after it. The scan shift check reused the Verilator build of the first attempt, which had completed.
+
+Flat timing across the hierarchy (``make CHECK_STAGE=final check-flat-timing``, 935 s) passed: setup +7.4 ps at SS, hold +8.3 ps at FF, and into the tiles at FF +53.0 ps on ``scan_in[0]``. The hand-off (``make handoff``) wrote the views of both levels and stopped at its power part:
+
+.. code-block:: text
+
+   power: FAIL verilator exited with 1 (log build/scripts/power/verilator.log)
+   %Error: Internal Error: tb/samos_bps_tb.sv:1210:7: ../V3Localize.cpp:210: AstVarRef not under function
+    1210 |       stream_symbols();
+
+The line is the ``fork`` of the free-running symbol stream that the bench gained in 09b37bc. The same bench builds with the RTL in place of the netlists under the same options, and the netlist build with ``-fno-localize`` crashed (signal 11) after 301 s. So the power ratios, the clock-gated share and the SLVT share were not measured on this layout, and the hand-off has no power report, README or checksum list.
+
+The top's static drop
+---------------------
+
+Over the load window (1290 to 3555 ns, 173.2 mW) the top's own cells now read at most 1.72% on VDD and 1.83% on VSS, both at a clock buffer of the unwrap at (107.8, 191.4) um. The spine's 2.91% and 2.83% of release 1.1 are gone with the denser M5 straps. The worst points are now the tiles. The analysis gives each tile one node, at its centre on M1 (tile 14 is placed at (259.6, 76.1) um, FS, and its node is at (291.8, 108.0) um), and every tile's node reads above the limit or close to it:
+
+.. code-block:: text
+
+   VDD  tile nodes 2.00 to 2.59% (worst g_tile[14], then 10, 2, 6, 13 at 2.34 to 2.39%)   top's own cells at most 1.72%
+   VSS  tile nodes 1.73 to 2.63% (worst g_tile[3])                                        top's own cells at most 1.83%
+
+The OpenROAD drop analysis of ``top-grid-1``, which read 1.52% and 1.50% for this grid, reported no tile node above that figure. Its scripts are not in the repository, so whether it gave the tiles their power is not known. How sign-off's analysis brings a tile's current to its node, through which of the tile's M5 supply pins and the top's M6 straps over the tile, has not been read, so the cause is not yet established. The grid over the tiles (M6 straps on a 10.8 um pitch joined to the tiles' M5 pins, the M7 straps and the M8 and M9 mesh) has not changed since release 1.1, so release 1.1's tile nodes probably read close to these figures behind the spine's worse ones, but that layout is not at hand to show it.
 
 What failed or went unchecked
 -----------------------------
 
-- The top was not detail-routed, extracted or signed off on the RTL of 53019cd, so the release is not made. The routed clock-tree slew check, the ECO, the top's sign-off run, the project's own checks on the final databases, the hand-off views and the top's ``--release`` run did not run.
-- Global routing took 74 minutes and 15 rounds of extra iterations to clear congestion, against 44 minutes in ``release-1.1`` and 60 in ``top-grid-1``, and detailed routing ran about twice as long as there. Part of that is the load of the other runs beside it. The register file's crowded rows are the cause of the spaced rule's removal in every run, and nothing has been changed there.
-- The top's IR drop on the grid of 469fbdb has been read only by OpenROAD's own analysis (``top-grid-1``), so its row stays in ``signoff/pending``.
+- The top's static drop over the load window misses its 2.0% at the tiles' nodes (VDD 2.587%, VSS 2.627%), so the top is not signed off. ``signoff/pending`` lists it.
+- The run was not one uninterrupted ``make signoff``: it was stopped in the top's detailed routing and started again on a commit that differs only in documents and ``signoff/pending``. A second ``make signoff`` from an empty build folder on 3a18817 was started beside it at a lower priority and stopped at 02:51 UTC, in the tile's detailed routing, to leave the machine to this run.
+- The top's second sign-off run, the project's checks and the hand-off ran by their own make targets and ``signoff run`` on the routed databases of this run, not inside ``make signoff``.
+- With this run's stage times, ``make signoff`` from an empty build folder would take about seven and a half hours, against its target of 5.5. The register file's crowded rows still lose the spaced rule on about 200 clock nets.
+- The power check did not run on this layout (Verilator internal error, above), so its ratios stand at release 1.1's figures and the hand-off is incomplete.
+- Neither level's ``--release`` run was made on this layout of the top.

@@ -4,40 +4,38 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows the routed top of release 1.1, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from the GDS of run `release-1.1`. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
+The picture shows the routed top of run `release-1.2`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from its GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
 
 ## Targets and results
 
-Every figure comes from run `release-1.1`: one `make signoff` on a clean clone of commit 6fe8d2b with an empty build folder, 229.3 minutes on this machine (15 cores, 48 GB). It rebuilt the layouts of `tile-route-3` and of `top-landing-8` after its ECO byte for byte (DEF and netlist of each level), so their records give the causes behind these figures. The drops over the load window come from `signoff run --only power,ir` on that run's layout with the window set.
+Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, and the top's sign-off run, own checks and hand-off after it at commit 7f10299 (`runs/release-1.2.rst`). The top is not signed off.
 
 | target | specification | measured |
 |---|---|---|
 | main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps, hold at FF +9.1 ps |
-| main clock, top | the same | setup +5.7 ps at SS (the minimum tree's column compare), hold at FF +8.6 ps |
-| flat timing across the hierarchy | setup and hold at zero or better | setup +5.7 ps at SS, hold at FF +8.6 ps (target +5 ps) |
+| main clock, top | the same | setup +7.4 ps at SS (the register port's read data), hold at FF +8.3 ps |
+| flat timing across the hierarchy | setup and hold at zero or better | setup +7.4 ps at SS, hold at FF +8.3 ps (target +5 ps) |
 | latency | at most 56 cycles | 49 cycles (bench `workload`) |
 | throughput | one symbol per cycle | 1000 symbols per kcycle (bench `workload`) |
 | tile size | planned 22,000 cells | 19,247 placed cells at 10 test angles |
-| top size | planned 40,000 synthesized cells of its own | 47,058 cells at synthesis, 44,021 without buffers and ties (limit 80,100), 68,821 placed and routed |
+| top size | planned 40,000 synthesized cells of its own | 47,431 cells at synthesis, 44,364 without buffers and ties (limit 80,100), 69,261 placed and routed |
 | clock-pin slew, tile | at most 60 ps at TT | 29.7 ps |
-| clock-pin slew, top | at most 60 ps at TT | 54.7 ps |
-| static IR drop, tile | 0.5% per rail | VDD 0.23%, VSS 0.17% at sign-off's power of the release run; VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
-| static IR drop, top | 2.0% per rail | VDD 1.94%, VSS 1.95% at sign-off's power of the release run (114.4 mW, averaged over the whole workload run); **VDD 2.91%, VSS 2.83% over the load window (174.5 mW), not met**; the grid of the current commit reads 1.52% and 1.50% in OpenROAD's own drop analysis on this run's placement, not yet in sign-off (`runs/top-grid-1.rst`) |
-| idle power | at most 15% of full load | 2.9% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
-| 16APSK half rate on 8 tiles | at most 45% of full load | 31.0% (full load 173.1 mW) |
-| clock-gated flops | at least 92% | 99.7% (48,595 of 48,751) |
-| SLVT share | at most 32% of cells | 5.2% of both levels' cells (top 2,251 of 68,821) |
-| `make signoff` from an empty build folder | within 5.5 hours | 3 h 49 min |
+| clock-pin slew, top | at most 60 ps at TT | 38.0 ps |
+| static IR drop, tile | 0.5% per rail | VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
+| static IR drop, top | 2.0% per rail | **VDD 2.59%, VSS 2.63% over the load window (173.2 mW), not met**, at the tiles' nodes; the top's own cells at most 1.72% and 1.83% |
+| idle power | at most 15% of full load | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 2.9% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
+| 16APSK half rate on 8 tiles | at most 45% of full load | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 31.0% (full load 173.1 mW) |
+| clock-gated flops | at least 92% | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 99.7% (48,595 of 48,751) |
+| SLVT share | at most 32% of cells | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 5.2% of both levels' cells; the top's final report of `release-1.2` counts 1,794 SLVT cells of 69,174 (2.6%) |
+| `make signoff` from an empty build folder | within 5.5 hours | **about 7 h 30 min from the stage times of `release-1.2`, not met**; 3 h 49 min in `release-1.1` |
 
 ## Status
 
-Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels. The run record is `runs/release-1.1.rst`, and `runs/index.rst` lists every run.
+Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels (`runs/release-1.1.rst`). Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included. Over the bench's load window the top's static drop on that layout is 2.91% on VDD and 2.83% on VSS, at clock buffers in the spine, so release 1.1 misses its 2.0% there. `runs/index.rst` lists every run.
 
-The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times. No layout of the current RTL has passed sign-off yet. Run `release-1.2`, one `make signoff` on a clean clone of 09b37bc, signed off the tile again (SIGNOFF PASS, and `--release`), took the top through global routing with no overflow, setup +0.1 ps at SS and hold +11.3 ps at FF, and was stopped in the top's detailed routing (`runs/release-1.2.rst`).
+The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times.
 
-The macro is not fit for hand-off on one count, found after the release run. Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included, so the static drop was judged at 114.4 mW. Over the bench's load window the macro draws 174.5 mW, and the top's static drop is 2.91% on VDD and 2.83% on VSS against its 2.0% (2.5% with the tile's share, which the sum of 3.19% also misses). The configuration now reads power over that window, and under it the top's IR check fails on this layout, which `signoff/pending` lists; `runs/signoff.csv` holds the window's power of both levels' release layouts (174.49 and 9.10 mW). Most of the drop lay on the rails between M5 straps 10.8 um apart, so the top's M5 straps now stand 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The first `make signoff` with the denser grid (run `top-grid-1`, on a clean clone of cb2040a, where the 3.6 um pitch began at the front end's strip) stopped at the routed clock-tree slew check: a register-file leaf across the strip's edge took four times its wire and 116.6 ps of slew. The grid over the register file is now that of release 1.1, and the top has to be built and signed off again.
-
-Release 1.0 (commit 5d3828a, RTL of a913b55) missed setup at SS by 3.4 ps in the radius tracker's loop. Since then the tracker's decision cycle ends at the ring register, the ring's constants and phase offset are selected in the next cycle from copies captured in the decision cycle, and each ring has its own update beside its radius register. `make check-equiv` proves the new tracker and angle scaling equivalent to the frozen pair at every output that the top reads, in mission mode. The tile's clock pin drives one root buffer (`runs/tile-route-3.rst`). The top's clock tree limits each leaf, routes the nets above the leaves on a spaced rule, and is read for routed slew before the ECO, which sends a run back to the clock-tree stage. The ECO repairs in place and routes only the nets that it changes, in 18.4 minutes here against 72.7 in release 1.0. The runs that led there are recorded in `runs/top-landing-4.rst`, `top-landing-5.rst` and `top-landing-7.rst`. The targets that this release does not meet stand under Open items.
+Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 straps 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The tile gave SIGNOFF PASS. The top passed 28 checks and failed its static drop: over the load window its own cells read at most 1.72% and 1.83%, but the nodes that sign-off's analysis gives the tiles read up to 2.59% on VDD and 2.63% on VSS. `signoff/pending` lists the miss, and the top's verdict is SIGNOFF OPEN, so the macro is not signed off. The cause of the tiles' drop has not been established. The hand-off views that `make handoff` writes are those of this layout.
 
 ## Using the repository
 
@@ -76,14 +74,14 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 ## Wall time
 
-Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.1` on this machine (15 cores, 48 GB), in minutes:
+Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.2` on this machine (15 cores, 48 GB), in minutes:
 
 | level | synthesis | floorplan | placement | clock tree | global route | detailed route | ECO | final, views |
 |---|---|---|---|---|---|---|---|---|
-| tile, 4 threads and 8 for routing | 0.9 | 1.3 | 2.7 | 2.0 | 3.1 | 10.2 | - | 2.3, views 4.1 |
-| top, 4 threads and 14 for routing and the ECO | 2.2 | 5.6 | 7.4 | 10.3 | 43.9 | 50.6 | 18.4 | 8.9 |
+| tile, 4 threads and 8 for routing | 1.9 | 2.7 | 4.1 | 3.7 | 5.8 | 19.3 | - | 3.7, views 5.8 |
+| top, 4 threads and 14 for routing and the ECO | 3.9 | 9.3 | 11.1 | 17.1 | 106.2 | 122.8 | 39.8 | 10.2 |
 
-The tile reached its views after 27 minutes and the top's flow took 148 minutes after that. The tile's whole sign-off run (14.0 minutes at 4 jobs) ran beside the top's flow, and the top's (25.3 minutes at 12 jobs, nearly all of it DRC) beside the scan, four-state and clock-gate checks. The hand-off and its power check then took 29 minutes, with flat timing (11.3 minutes) beside it. `make signoff` took 229.3 minutes from start to end. Short timing reads of one or two threads ran beside the top's placement and clock-tree stages, the tile's `--release` run (2 jobs) beside the top's detailed routing, and the top's `--release` run (10 jobs) beside the hand-off. Continuous integration (`.ci/run`, `make -j3 test`) took 38.9 minutes on a clean clone of 09b37bc, beside the tile's flow and sign-off run of `release-1.2`.
+The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) took 38.9 minutes on a clean clone of 09b37bc. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
 
 ## Layout of the repository
 
@@ -102,15 +100,17 @@ The tile reached its views after 27 minutes and the top's flow took 148 minutes 
 
 ## Open items
 
-The figures below come from run `release-1.1` unless a line names another run.
+The figures below come from run `release-1.2` unless a line names another run.
 
-- The top's static drop at full load (power over the workload's load window, 174.5 mW) is 2.914% on VDD and 2.833% on VSS, against 2.0%, at clock buffers of the symbol delay line in the spine, read by `signoff run --only power,ir` on the release run's layout with the window set. With the tiles at their whole-run figure instead of their window's the drop moves by 0.003 points, so it comes from the top's own current (28.9 mW over the window against 19.6 averaged over the run) in the spine. The release run judged the drop at the whole run's average (1.935% and 1.953%), which the sign-off configuration of 6fe8d2b gave by default. The configuration now sets the window, and the top's IR check stands in `signoff/pending`. The grid of the current commit, with M5 straps 3.6 um apart east of the register file, reads 1.52% and 1.50% in OpenROAD's own drop analysis on release 1.1's placement (`runs/top-grid-1.rst`); no layout with it has been built or signed off.
+- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS, against 2.0%. Sign-off's analysis gives each tile one node, at its centre, and the worst points are those nodes: 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS over the sixteen tiles. The top's own cells read at most 1.72% and 1.83%, since the M5 straps east of the register file now stand 3.6 um apart (release 1.1 read 2.91% and 2.83% at clock buffers in the spine). OpenROAD's own drop analysis of `top-grid-1` had read 1.52% and 1.50% for this grid and showed no tile node above that. How sign-off's analysis brings a tile's current to its node has not been read, so the share of the top's grid over the tiles (M6 straps 10.8 um apart on the tiles' M5 pins, M7, and the M8 and M9 mesh, unchanged since release 1.1) is not known. `signoff/pending` lists the miss.
+- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. The cause has not been found.
+- The power check (`make CHECK_STAGE=final check-power`, the hand-off's power part) did not run on this layout. Its Verilator build of the testbench with the final netlists of both levels stops with an internal error (`V3Localize.cpp:210: AstVarRef not under function`) at the forked symbol stream that the bench gained in 09b37bc, while the same bench builds with the RTL. With `-fno-localize` the build crashed instead. The idle and half-rate power ratios, the clock-gated share and the SLVT share therefore stand at their `release-1.1` figures, and `make handoff` wrote the views of both levels but stopped at its power part, with no power report, README or checksum list.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
-- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst is the decision half of the loop, from a radius register to the ring register, at +21.3 ps, and the update half reads +23.9 ps. The two halves' sum does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. Routing took 4.3 ps from the tracker (+17.0 ps at sign-off). The worst path of the routed top is the minimum tree's column compare (+5.7 ps at sign-off, +21.7 ps after the clock-tree stage of `top-landing-7`).
-- The plan's target for the register clock-pin slew is 50 ps at TT at both levels, and the top reads 54.7 ps (sign-off's limit is 60 ps). The slow pins are on register-file leaves, which global routing detours through that unit's crowded rows (55 to 82% of cell area in 10 um squares). The routed slew check before the ECO keeps 5 ps inside sign-off's limit, and this layout passes it with 0.2 ps to spare, so a run that lays one such leaf a little longer is sent back to the clock-tree stage. Run `top-grid-1` was: with the same placement and clock tree, its global routes changed with the grid and two register-file leaves read 116.6 and 67.9 ps. Global routing sends such leaves five to ten times their half-perimeter in both runs (guides of 158 to 203 um for 17 to 18 um), and in every run takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion (GRT-0273). No change has been made to the crowding or to the routing of those leaves.
-- The global-route stage's hold repair stops short of its 16 ps margin (+2.4 ps at FF), so the ECO still adds hold buffers (26 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage, 2,792 of them on scan inputs of the register file's word registers. A hold margin of 8 ps in place of 16 left 7,122 in a scratch run of the clock-tree stage, and the margin was not changed.
+- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
+- The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps) on this layout, where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. Global routing still takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion in its crowded rows (GRT-0273), so a run whose routes there change can fail the check again.
+- The global-route stage's hold repair stops short of its 16 ps margin (+11.3 ps at FF), so the ECO still adds hold buffers (9 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage (`release-1.1`), 2,792 of them on scan inputs of the register file's word registers.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
-- The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stands 9.9 ps earlier than the one of the top with the tile's views, and hold there reads 67.7 ps flat against 77.6 ps with the views. The views themselves agree with flat timing on those paths once the reference is the same.
+- The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stood 9.9 ps earlier than the one of the top with the tile's views in `release-1.1`, and hold there read 67.7 ps flat against 77.6 ps with the views (53.0 ps flat in `release-1.2`). The views themselves agree with flat timing on those paths once the reference is the same.
 - With `test_mode` high (scan capture) the restructured tracker loads each ring's own update where the frozen one loaded the decided ring's into all eight, so the equivalence proof holds `test_enable` low and covers mission mode only.
 - Two mutants survive at the top, both in the tiles' stage clock gates: a gate's reset term stuck at 0 in tile 3 (stage gate 5) and a gate always open in tile 1 (stage gate 7). The first clocks only window state that the first symbol after every reset restarts, and the second only reloads a register with the value that the next valid symbol overwrites, so no port shows either, and the sign-off bench may not reach inside the design. `make check-gates` (part of `make test`) binds a checker into every tile in the runs of both benches and holds the enable of each root, stage and history-row gate to the gating rule of the plan's Power management in every cycle of reset, idle and traffic. It rejects a tile whose stage 7 gate is held open (`make check-gates-case`), the form of the second survivor. The sign-off command still counts both as survivors, since its mutants run on a flattened copy of the RTL that the checker cannot bind to.
 - The ECO stage's resize check and its clock-wire and kept-wire checks have not been seen to fail on a real run. On `top-landing-4`'s routed top (178 cells changed) the stage's rounds converged in eight rounds of about 6 minutes at 6 threads, over its 20 minutes, so an ECO of that size is not yet within target.
