@@ -1173,6 +1173,15 @@ module samos_bps_tb;
   int stream_sparse_from;
   int stream_stamps [$];
 
+  // started from a static process, since Verilator 5.046 stops with an
+  // internal error (V3Localize) on this task forked from start_stream when
+  // the bench is built with the final netlists
+  event stream_start;
+
+  always @(stream_start) begin
+    stream_symbols();
+  end
+
   task automatic stream_symbols();
     int point;
     real amplitude;
@@ -1206,9 +1215,7 @@ module samos_bps_tb;
     stream_stamps.delete();
     stream_sparse_from = NEVER;
     stream_running = 1'b1;
-    fork
-      stream_symbols();
-    join_none
+    -> stream_start;
   endtask
 
   task automatic stop_stream();
