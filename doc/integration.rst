@@ -172,7 +172,7 @@ The top's worst points are the tiles' nodes. Sign-off's analysis gives each tile
 Power
 -----
 
-Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics, from the hand-off's power report of ``release-1.1``. The power report was not produced for ``release-1.2``, because the Verilator build of the testbench with its final netlists stopped with an internal error. Sign-off's power of ``release-1.2`` over the load window is 173.2 mW, 145.6 mW of it in the tiles.
+Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (the hand-off's power report of ``release-1.2``):
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +183,22 @@ Standard-cell power at TT, with the testbench's activity on the final netlists a
      - macro
      - against full load
    * - full load, every tile at one symbol per cycle
-     - 28.6 mW
+     - 27.4 mW
      - 144.4 mW
-     - 173.1 mW
+     - 171.8 mW
      - 100%
    * - idle, clocks running
-     - 2.3 mW
+     - 2.1 mW
      - 2.7 mW
-     - 5.0 mW
-     - 2.9% (limit 15%)
+     - 4.8 mW
+     - 2.8% (limit 15%)
    * - 16APSK at half rate on eight tiles
-     - 16.0 mW
+     - 15.3 mW
      - 37.6 mW
-     - 53.6 mW
-     - 31.0% (limit 45%)
+     - 53.0 mW
+     - 30.8% (limit 45%)
 
-The hand-off's power report (``make handoff``) gives these figures for the databases that it hands over. Its window opens once the pipeline is full (1241 to 3493 ns of the netlist run), and sign-off's IR figures above were read over its own load window of the same workload (174.5 mW against 173.1 mW here).
+The hand-off's power report (``make handoff``) gives these figures for the databases that it hands over. Its window opens once the pipeline is full (1241 to 3493 ns of the netlist run), and sign-off's IR figures above were read over its own load window of the same workload (173.2 mW against 171.8 mW here).
 
 Clocks
 ------
@@ -330,7 +330,7 @@ In ``release-1.2`` the scan shift check (``make CHECK_STAGE=final check-scan``) 
 Views
 -----
 
-``make handoff`` writes the views from the final databases into ``build/handoff/``, with a README that names the source of each file and a SHA256SUMS list. In ``release-1.2`` it wrote every view of the table below and then stopped at its power part (Power), so that run's hand-off has no power report, README or SHA256SUMS list.
+``make handoff`` writes the views from the final databases into ``build/handoff/``, with a README that names the source of each file and a SHA256SUMS list.
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,7 @@ It ran from 04:47 to 05:29 UTC at 12 jobs, DRC the longest of its checks. Agains
 
 The scan shift check ran beside the first sign-off run of the top and failed, because its Verilator build of the top took 620 s against a time-out of 600 s. Commit 7f10299 raises the time-out to 1800 s. The project's own checks (``make signoff-checks-flow``: scan shift, four-state, clock gates and every bad case) then passed beside the second sign-off run of the top, and the hand-off with its power check and flat timing ran after it. The scan shift check reused the Verilator build of the first attempt, which had completed.
 
-Flat timing across the hierarchy (``make CHECK_STAGE=final check-flat-timing``, 935 s) passed: setup +7.4 ps at SS, hold +8.3 ps at FF, and into the tiles at FF +53.0 ps on ``scan_in[0]``. The hand-off (``make handoff``) wrote the views of both levels and stopped at its power part:
+Flat timing across the hierarchy (``make CHECK_STAGE=final check-flat-timing``, 935 s) passed: setup +7.4 ps at SS, hold +8.3 ps at FF, and into the tiles at FF +53.0 ps on ``scan_in[0]``. The first ``make handoff`` (at 7f10299) wrote the views of both levels and stopped at its power part:
 
 .. code-block:: text
 
@@ -104,7 +104,17 @@ Flat timing across the hierarchy (``make CHECK_STAGE=final check-flat-timing``, 
    %Error: Internal Error: tb/samos_bps_tb.sv:1210:7: ../V3Localize.cpp:210: AstVarRef not under function
     1210 |       stream_symbols();
 
-The line is the ``fork`` of the free-running symbol stream that the bench gained in 09b37bc. The same bench builds with the RTL in place of the netlists under the same options, and the netlist build with ``-fno-localize`` crashed (signal 11) after 301 s. So the power ratios, the clock-gated share and the SLVT share were not measured on this layout, and the hand-off has no power report, README or checksum list.
+The line is the ``fork`` of the free-running symbol stream that the bench gained in 09b37bc. Verilator translates the same bench with the RTL in place of the netlists under the same options, wrapping the call in ``begin``/``end`` or writing the loop without ``break`` gave the same error, and ``-fno-localize`` crashed the build (signal 11). Started from a static process on an event, the stream builds with the netlists, and the top's and the tile's bench runs passed with it (16 of 16 items each). With that bench (commit 8a6e044) ``make handoff`` ran from 06:00 to 06:30 UTC and wrote every view, its README and checksums:
+
+.. code-block:: text
+
+   power workload: 171.831 mW, of it tiles 144.432 mW, window 1241 to 3493 ns, activity on 1240366 of 1240366 pins (100.0%)
+   power ratio idle / workload: 2.8% (limit 15%) PASS
+   power ratio half_rate_8tiles / workload: 30.8% (limit 45%) PASS
+   flops behind a clock gate: 99.7% (48595 of 48755; top 7715 of 7827, tile 2555 of 2558) (limit at least 92%) PASS
+   SLVT cells: 5.1% (19266 of 377213; top 1794 of 69261, tile 1092 of 19247) (limit at most 32%) PASS
+   static IR drop on VDD, both levels: 2.867% (bps_tile 0.280%, samos_bps 2.587%) (limit 2.5%) FAIL
+   static IR drop on VSS, both levels: 2.883% (bps_tile 0.256%, samos_bps 2.627%) (limit 2.5%) FAIL
 
 The top's static drop
 ---------------------
@@ -125,5 +135,5 @@ What failed or went unchecked
 - The run was not one uninterrupted ``make signoff``: it was stopped in the top's detailed routing and started again on a commit that differs only in documents and ``signoff/pending``. A second ``make signoff`` from an empty build folder on 3a18817 was started beside it at a lower priority and stopped at 02:51 UTC, in the tile's detailed routing, to leave the machine to this run.
 - The top's second sign-off run, the project's checks and the hand-off ran by their own make targets and ``signoff run`` on the routed databases of this run, not inside ``make signoff``.
 - With this run's stage times, ``make signoff`` from an empty build folder would take about seven and a half hours, against its target of 5.5. The register file's crowded rows still lose the spaced rule on about 200 clock nets.
-- The power check did not run on this layout (Verilator internal error, above), so its ratios stand at release 1.1's figures and the hand-off is incomplete.
+- The power check ran on this layout only after the bench change of 8a6e044, outside ``make signoff``.
 - Neither level's ``--release`` run was made on this layout of the top.

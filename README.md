@@ -8,7 +8,7 @@ The picture shows the routed top of run `release-1.2`, drawn by `flow/samos_bps/
 
 ## Targets and results
 
-Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, and the top's sign-off run, own checks and hand-off after it at commit 7f10299 (`runs/release-1.2.rst`). The top is not signed off.
+Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, the top's sign-off run and own checks after it at commit 7f10299, and the hand-off with its power check at commit 8a6e044, whose bench starts its symbol stream in a way that Verilator builds with the netlists (`runs/release-1.2.rst`). The top is not signed off.
 
 | target | specification | measured |
 |---|---|---|
@@ -23,10 +23,10 @@ Every figure comes from run `release-1.2`, the layout of the RTL frozen at commi
 | clock-pin slew, top | at most 60 ps at TT | 38.0 ps |
 | static IR drop, tile | 0.5% per rail | VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
 | static IR drop, top | 2.0% per rail | **VDD 2.59%, VSS 2.63% over the load window (173.2 mW), not met**, at the tiles' nodes; the top's own cells at most 1.72% and 1.83% |
-| idle power | at most 15% of full load | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 2.9% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
-| 16APSK half rate on 8 tiles | at most 45% of full load | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 31.0% (full load 173.1 mW) |
-| clock-gated flops | at least 92% | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 99.7% (48,595 of 48,751) |
-| SLVT share | at most 32% of cells | not measured on this layout (the power check failed to build, see Open items); `release-1.1`: 5.2% of both levels' cells; the top's final report of `release-1.2` counts 1,794 SLVT cells of 69,174 (2.6%) |
+| idle power | at most 15% of full load | 2.8% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
+| 16APSK half rate on 8 tiles | at most 45% of full load | 30.8% (full load 171.8 mW) |
+| clock-gated flops | at least 92% | 99.7% (48,595 of 48,755) |
+| SLVT share | at most 32% of cells | 5.1% of both levels' cells (top 1,794 of 69,261) |
 | `make signoff` from an empty build folder | within 5.5 hours | **about 7 h 30 min from the stage times of `release-1.2`, not met**; 3 h 49 min in `release-1.1` |
 
 ## Status
@@ -104,7 +104,6 @@ The figures below come from run `release-1.2` unless a line names another run.
 
 - The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS, against 2.0%. Sign-off's analysis gives each tile one node, at its centre, and the worst points are those nodes: 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS over the sixteen tiles. The top's own cells read at most 1.72% and 1.83%, since the M5 straps east of the register file now stand 3.6 um apart (release 1.1 read 2.91% and 2.83% at clock buffers in the spine). OpenROAD's own drop analysis of `top-grid-1` had read 1.52% and 1.50% for this grid and showed no tile node above that. How sign-off's analysis brings a tile's current to its node has not been read, so the share of the top's grid over the tiles (M6 straps 10.8 um apart on the tiles' M5 pins, M7, and the M8 and M9 mesh, unchanged since release 1.1) is not known. `signoff/pending` lists the miss.
 - Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. The cause has not been found.
-- The power check (`make CHECK_STAGE=final check-power`, the hand-off's power part) did not run on this layout. Its Verilator build of the testbench with the final netlists of both levels stops with an internal error (`V3Localize.cpp:210: AstVarRef not under function`) at the forked symbol stream that the bench gained in 09b37bc, while the same bench builds with the RTL. With `-fno-localize` the build crashed instead. The idle and half-rate power ratios, the clock-gated share and the SLVT share therefore stand at their `release-1.1` figures, and `make handoff` wrote the views of both levels but stopped at its power part, with no power report, README or checksum list.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
 - The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps) on this layout, where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. Global routing still takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion in its crowded rows (GRT-0273), so a run whose routes there change can fail the check again.
