@@ -70,7 +70,7 @@ Sign-off
            fail excepted_endpoints: 405, recorded as 401 (within 0.02)
    SIGNOFF FAIL samos_bps (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
 
-The record's miss follows from the RTL of 53019cd, whose four new synchronizer flops add four endpoints under the crossing exceptions. The ``ir`` item is a new finding, described below. The top's IR row was listed again in ``signoff/pending`` (commit 7f10299), and a whole sign-off run of the top on the same layout with ``--record`` renewed ``runs/signoff.csv``:
+The record's miss is the count of endpoints under the timing exceptions, 405 against 401, with the same 18 exceptions in the SDC, so the four come from the register port's new reset handshake in the RTL of 53019cd. The ``ir`` item is a new finding, described below. The top's IR row was listed again in ``signoff/pending`` (commit 7f10299), and a whole sign-off run of the top on the same layout with ``--record`` renewed ``runs/signoff.csv``:
 
 .. code-block:: text
 
