@@ -167,7 +167,7 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
      - VDD 2.87%, VSS 2.88%, not met
      - ``release-1.2``
 
-The top's worst points are the tiles' nodes. Sign-off's analysis gives each tile one node, at its centre, and those nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um. How the analysis brings a tile's current to its node has not been established, so the figures of the tile nodes are not yet split between the top's grid over the tiles and the model of the tile.
+The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's M6 straps, 10.8 um apart, meet those pins 5.4 um above and below that row. The tiles' nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS), and in tile 14 about 15 mV of the node's 18.1 mV lies on the 5.4 um of strap between the centre row and the M6 crossings (0.73 mA on the worst segment, about 21 ohm). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um.
 
 Power
 -----

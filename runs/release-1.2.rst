@@ -70,7 +70,7 @@ Sign-off
            fail excepted_endpoints: 405, recorded as 401 (within 0.02)
    SIGNOFF FAIL samos_bps (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
 
-The record's miss is the count of endpoints under the timing exceptions, 405 against 401, with the same 18 exceptions in the SDC, so the four come from the register port's new reset handshake in the RTL of 53019cd. The ``ir`` item is a new finding, described below. The top's IR row was listed again in ``signoff/pending`` (commit 7f10299), and a whole sign-off run of the top on the same layout with ``--record`` renewed ``runs/signoff.csv``:
+The record's miss is the count of endpoints under the timing exceptions, 405 against 401, with the same 18 exceptions in the SDC, so the four come from the register port's new reset handshake in the RTL of 53019cd. The ``ir`` item is described below. The top's IR row was listed again in ``signoff/pending`` (commit 7f10299), and a whole sign-off run of the top on the same layout with ``--record`` renewed ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -126,7 +126,21 @@ Over the load window (1290 to 3555 ns, 173.2 mW) the top's own cells now read at
    VDD  tile nodes 2.00 to 2.59% (worst g_tile[14], then 10, 2, 6, 13 at 2.34 to 2.39%)   top's own cells at most 1.72%
    VSS  tile nodes 1.73 to 2.63% (worst g_tile[3])                                        top's own cells at most 1.83%
 
-The OpenROAD drop analysis of ``top-grid-1``, which read 1.52% and 1.50% for this grid, reported no tile node above that figure. Its scripts are not in the repository, so whether it gave the tiles their power is not known. How sign-off's analysis brings a tile's current to its node, through which of the tile's M5 supply pins and the top's M6 straps over the tile, has not been read, so the cause is not yet established. The grid over the tiles (M6 straps on a 10.8 um pitch joined to the tiles' M5 pins, the M7 straps and the M8 and M9 mesh) has not changed since release 1.1, so release 1.1's tile nodes probably read close to these figures behind the spine's worse ones, but that layout is not at hand to show it.
+Sign-off's current report of the run (``ir/VDD.current.csv`` in its output folder) shows where the tile's current enters. Each of tile 14's fourteen M5 supply straps has a node at the tile's centre row (y = 108.0 um), and the segments that meet there carry the tile's whole 13 mA, 6.8 mA from below and the rest from above, to the V5 vias where the top's M6 straps cross the tile at y = 102.4 and 113.2 um (84 vias in the tile). Segments further out carry 0.02 to 0.1 mA. The strap at x = 289.15 um reads:
+
+.. code-block:: text
+
+   M5 segment (y, um)       current
+   80.8 to 91.6             0.022 mA
+   91.6 to 102.4            0.034 mA
+   102.4 to 108.0           0.663 mA
+   108.0 to 113.2           0.585 mA
+   113.2 to 124.0           0.104 mA
+   124.0 to 134.8           0.018 mA
+
+The worst of these segments carries 0.73 mA. At sign-off's 0.463 ohm a square, 5.56 um of a 0.12 um strap is about 21 ohm, so about 15 mV of the node's 18.1 mV lies on the tile's own straps between the centre row and the nearest M6 crossing. This is an estimate from currents and widths, not a read of node voltages, which the report gives only at instances. The tile's current in the real layout leaves its straps along their length through the stacked vias to the rails, so the analysis's single row is a worst case of where it enters. Either way part of that current runs along the straps to the M6 crossings. The OpenROAD drop analysis of ``top-grid-1``, which read 1.52% and 1.50% for this grid, reported no tile node above that figure, and its scripts are not in the repository.
+
+The grid over the tiles (M6 straps on a 10.8 um pitch joined to the tiles' M5 pins, the M7 straps and the M8 and M9 mesh) has not changed since release 1.1, so release 1.1's tile nodes probably read close to these figures behind the spine's worse ones, but that layout is not at hand to show it. M6 straps over the tiles at 5.4 um, or one crossing each tile's centre row, would shorten the strap path to at most 2.7 um or none. Either needs a new top from the floorplan stage, and neither has been tried.
 
 What failed or went unchecked
 -----------------------------

@@ -35,7 +35,7 @@ Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its releas
 
 The RTL is now frozen at commit 53019cd, which changes the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port leaves each reset through a four-phase handshake with its `clk_cfg` side, so that a write held across `rst_cfg_n` and then `rst_n`, or across two `rst_n` pulses, is performed once (the plan's Clocks, resets and modes). Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell and such a held write could be performed three times.
 
-Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 straps 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The tile gave SIGNOFF PASS. The top passed 28 checks and failed its static drop: over the load window its own cells read at most 1.72% and 1.83%, but the nodes that sign-off's analysis gives the tiles read up to 2.59% on VDD and 2.63% on VSS. `signoff/pending` lists the miss, and the top's verdict is SIGNOFF OPEN, so the macro is not signed off. The cause of the tiles' drop has not been established. The hand-off views that `make handoff` writes are those of this layout.
+Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 straps 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The tile gave SIGNOFF PASS. The top passed 28 checks and failed its static drop: over the load window its own cells read at most 1.72% and 1.83%, but the tiles' nodes read up to 2.59% on VDD and 2.63% on VSS, most of it on the tiles' M5 supply straps between their centre row, where sign-off's analysis draws each tile's current, and the top's M6 straps 5.4 um away. `signoff/pending` lists the miss, and the top's verdict is SIGNOFF OPEN, so the macro is not signed off. The hand-off views that `make handoff` writes are those of this layout.
 
 ## Using the repository
 
@@ -102,7 +102,7 @@ The tile's stages ran beside a run of continuous integration, and took 47 minute
 
 The figures below come from run `release-1.2` unless a line names another run.
 
-- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS, against 2.0%. Sign-off's analysis gives each tile one node, at its centre, and the worst points are those nodes: 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS over the sixteen tiles. The top's own cells read at most 1.72% and 1.83%, since the M5 straps east of the register file now stand 3.6 um apart (release 1.1 read 2.91% and 2.83% at clock buffers in the spine). OpenROAD's own drop analysis of `top-grid-1` had read 1.52% and 1.50% for this grid and showed no tile node above that. How sign-off's analysis brings a tile's current to its node has not been read, so the share of the top's grid over the tiles (M6 straps 10.8 um apart on the tiles' M5 pins, M7, and the M8 and M9 mesh, unchanged since release 1.1) is not known. `signoff/pending` lists the miss.
+- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS, against 2.0%, and the two levels' drops add to 2.867% and 2.883% against 2.5%. The worst points are the tiles: sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply straps (0.12 um wide), and the top's M6 straps, 10.8 um apart, cross them 5.4 um above and below that row. In sign-off's current report of tile 14 the worst such strap segment carries 0.73 mA, which on its resistance of about 21 ohm is about 15 mV of the node's 18.1 mV, so most of the drop lies on those 5.4 um of the tile's own straps. The top's own cells read at most 1.72% and 1.83%, since the M5 straps east of the register file now stand 3.6 um apart (release 1.1 read 2.91% and 2.83% at clock buffers in the spine). M6 straps over the tiles at 5.4 um, or one through each tile's centre row, would shorten that path, and have not been tried. `signoff/pending` lists the miss.
 - Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. The cause has not been found.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
