@@ -81,7 +81,7 @@ Each stage appends its wall time and thread count to `times.txt` in its level's 
 | tile, 4 threads and 8 for routing | 1.9 | 2.7 | 4.1 | 3.7 | 5.8 | 19.3 | - | 3.7, views 5.8 |
 | top, 4 threads and 14 for routing and the ECO | 3.9 | 9.3 | 11.1 | 17.1 | 106.2 | 122.8 | 39.8 | 10.2 |
 
-The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) took 38.9 minutes on a clean clone of 09b37bc. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
+The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) passed in 44.1 minutes on a clean clone of 8a6e044, beside the hand-off of `release-1.2`. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
 
 ## Layout of the repository
 
