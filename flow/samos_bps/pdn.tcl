@@ -56,7 +56,20 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# tiles: the top's M6 straps cross each tile and reach its M5 supply pins
+# tiles: M6 straps over each tile reach its M5 supply pins
 define_pdn_grid -name tile -macro -cells bps_tile -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+
+# A tile's current reaches its M5 straps at the tile's centre row, which the
+# top's M6 straps, drawn on the die's own pitch, pass at up to 5.4 um. On the
+# layout of release-1.2 that length of M5 strap took about 15 mV of the worst
+# tile's 18.1 mV of static drop. Over the tiles the M6 straps therefore come
+# from the tile grid, which replaces the top's there, with one pair centred on
+# the tile's centre row and its own vias up to the M7 straps. A pitch of 9.0 um
+# fits seven pairs in the tile's height, one more than the top's pitch gives.
+# The offset counts from the tile's south edge, VSS strap first.
+set tile_height [expr {double([[plan::tile_master] getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set tile_m6_offset [expr {fmod($tile_height / 2 - (0.288 + 0.096) / 2, 9.0)}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 9.0 -offset $tile_m6_offset
 add_pdn_connect -grid tile -layers {M5 M6}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
