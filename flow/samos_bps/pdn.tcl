@@ -61,15 +61,15 @@ define_pdn_grid -name tile -macro -cells bps_tile -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 
 # A tile's current reaches its M5 straps at the tile's centre row, which the
-# top's M6 straps, drawn on the die's own pitch, pass at up to 5.4 um. On the
-# layout of release-1.2 that length of M5 strap took about 15 mV of the worst
-# tile's 18.1 mV of static drop. Over the tiles the M6 straps therefore come
-# from the tile grid, which replaces the top's there, with one pair centred on
-# the tile's centre row and its own vias up to the M7 straps. A pitch of 9.0 um
-# fits seven pairs in the tile's height, one more than the top's pitch gives.
-# The offset counts from the tile's south edge, VSS strap first.
+# top's M6 straps, drawn on the die's own pitch, pass at up to 5.4 um. Over
+# the tiles the M6 straps therefore come from the tile grid, which replaces
+# the top's there, with one pair on the tile's centre row and vias of its own
+# up to the M7 straps. OpenROAD's drop analysis on the layout of release-1.2,
+# with the grid drawn again, read 2.59% on VDD and 2.63% on VSS with the top's
+# straps, 1.72% and 2.02% with this pair on a 9.0 um pitch and 1.47% and 1.75%
+# on a 4.5 um pitch. The offset counts from the tile's south edge, VSS first.
 set tile_height [expr {double([[plan::tile_master] getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set tile_m6_offset [expr {fmod($tile_height / 2 - (0.288 + 0.096) / 2, 9.0)}]
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 9.0 -offset $tile_m6_offset
+set tile_m6_offset [expr {fmod($tile_height / 2 - (0.288 + 0.096) / 2, 4.5)}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.5 -offset $tile_m6_offset
 add_pdn_connect -grid tile -layers {M5 M6}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
