@@ -99,9 +99,12 @@ The supply pins are on M9. The grid is drawn at the floorplan by ``flow/samos_bp
    * - M1, M2
      - rails on every row
      - 0.54 um
-   * - M5, M6
-     - straps of 0.12 um and 0.288 um over the top's rows, M6 also across the tiles to their M5 supply pins
-     - 10.8 um
+   * - M5
+     - straps of 0.12 um over the top's rows
+     - 10.8 um over the register file, 3.6 um east of it
+   * - M6
+     - straps of 0.288 um, over each tile from the tile's macro grid with one pair on its centre row, joined to its M5 supply pins
+     - 10.8 um between the tiles, 4.5 um over them
    * - M7
      - straps of 0.544 um
      - 21.6 um
