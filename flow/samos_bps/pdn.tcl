@@ -68,8 +68,15 @@ define_pdn_grid -name tile -macro -cells bps_tile -voltage_domains CORE \
 # with the grid drawn again, read 2.59% on VDD and 2.63% on VSS with the top's
 # straps, 1.72% and 2.02% with this pair on a 9.0 um pitch and 1.47% and 1.75%
 # on a 4.5 um pitch. The offset counts from the tile's south edge, VSS first.
+# The pattern keeps 1 um clear of both edges, since the tile's signal pins lie
+# in the first 0.5 um of its edge and its M5 supply pins end 0.684 um inside.
 set tile_height [expr {double([[plan::tile_master] getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set tile_m6_offset [expr {fmod($tile_height / 2 - (0.288 + 0.096) / 2, 4.5)}]
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.5 -offset $tile_m6_offset
+if {$tile_m6_offset < 1.0} {
+  set tile_m6_offset [expr {$tile_m6_offset + 4.5}]
+}
+set tile_m6_pairs [expr {int(($tile_height - 1.0 - (0.288 * 2 + 0.096) - $tile_m6_offset) / 4.5) + 1}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.5 -offset $tile_m6_offset \
+  -number_of_straps $tile_m6_pairs
 add_pdn_connect -grid tile -layers {M5 M6}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
