@@ -576,7 +576,7 @@ The clock-tree stage delays groups of registers that arrive more than 15 ps (``c
 Power grid
 ----------
 
-The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 straps on a 10.8 um pitch over the register file (the front end's strip and the spine's west end, up to x = 69.7 um) with one more pair just inside the east ends of the strip's rows and on a 3.6 um pitch from x = 73.3 um, M6 straps on a 10.8 um pitch outside the tiles and on a 4.5 um pitch over them, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). The front end's rows end 2 um short of the tiles, and on the regular pitch the last 10 um of each of their VDD rails had no via to M5, so the cells at those row ends read the top's worst drop in ``top-landing-4`` (2.11% at (36.6, 217.9) um, where the same rows read 0.3% 15 um further west). Six more VDD bumps over the strip moved that figure by 0.02%, so the drop there came from the rails and not from the bumps, and the extra pair of straps was added instead. No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail. Over the workload's load window the top's logic draws up to 8 W/mm2 in 10 um bins of the spine, and with M5 straps on a 10.8 um pitch everywhere sign-off's IR check on the layout of ``release-1.1`` read 2.91% on VDD and 2.83% on VSS there over that window. In OpenROAD's own drop analysis (``analyze_power_grid``, not sign-off's check) on that layout, with sign-off's bump points and power per instance, the grid read 2.90% and 2.83%, and 1.30% on VDD with M1 or M2 taken as ideal, so the rails between the M5 straps carried most of the drop. With the grid drawn again by pdngen on that layout at an M5 pitch of 5.4, 3.6 and 2.7 um everywhere, that analysis read 1.78% and 1.84%, 1.30% and 1.50%, and 1.21% and 1.31% on VDD and VSS. The register file keeps the 10.8 um pitch, since global routing detours its clock leaves through its crowded rows (``top-landing-7``). With the 3.6 um pitch starting at the strip's east edge, the analysis read 1.52% on VDD (now in the strip) and 1.50% on VSS, but in run ``top-grid-1`` a register-file leaf across that edge took four times its wire and failed the routed slew check at 116.6 ps (``runs/top-grid-1.rst``). The 3.6 um pitch now starts past the register file's east end, for the same 1.52% and 1.50% in that analysis. Sign-off's check on the layout of ``release-1.2``, with M6 straps on the 10.8 um pitch over the tiles too, read at most 1.72% and 1.83% at the top's own cells and 2.59% and 2.63% at the tiles. It draws each tile's current at the centre row of the tile's M5 straps, which the M6 straps on the die's pitch passed at 3.2 to 5.4 um, and most of the tiles' drop lay on that length of strap. The M6 straps over each tile therefore come from the tile's macro grid, which replaces the top's straps there: a pair lies on the tile's centre row and the others follow on a 4.5 um pitch, with vias of their own up to the M7 straps. OpenROAD's analysis on the layout of ``release-1.2``, with the grid drawn again, read 2.59% and 2.63% with the old straps (sign-off's own figures), 1.72% and 2.02% with the centred pairs on a 9.0 um pitch, and 1.47% and 1.75% on the 4.5 um pitch. Straps of the tile grid on M7 as well read worse, 1.91% and 2.10%, and a wider M6 strap (0.576 um) is an even multiple of the layer's minimum width, which the kit forbids (M6.W.3).
+The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 straps on a 10.8 um pitch over the register file (the front end's strip and the spine's west end, up to x = 69.7 um) with one more pair just inside the east ends of the strip's rows and on a 3.6 um pitch from x = 73.3 um, M6 straps on a 10.8 um pitch outside the tiles and on a 4.5 um pitch over them, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). The front end's rows end 2 um short of the tiles, and on the regular pitch the last 10 um of each of their VDD rails had no via to M5, so the cells at those row ends read the top's worst drop in ``top-landing-4`` (2.11% at (36.6, 217.9) um, where the same rows read 0.3% 15 um further west). Six more VDD bumps over the strip moved that figure by 0.02%, so the drop there came from the rails and not from the bumps, and the extra pair of straps was added instead. No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail. Over the workload's load window the top's logic draws up to 8 W/mm2 in 10 um bins of the spine, and with M5 straps on a 10.8 um pitch everywhere sign-off's IR check on the layout of ``release-1.1`` read 2.91% on VDD and 2.83% on VSS there over that window. In OpenROAD's own drop analysis (``analyze_power_grid``, not sign-off's check) on that layout, with sign-off's bump points and power per instance, the grid read 2.90% and 2.83%, and 1.30% on VDD with M1 or M2 taken as ideal, so the rails between the M5 straps carried most of the drop. With the grid drawn again by pdngen on that layout at an M5 pitch of 5.4, 3.6 and 2.7 um everywhere, that analysis read 1.78% and 1.84%, 1.30% and 1.50%, and 1.21% and 1.31% on VDD and VSS. The register file keeps the 10.8 um pitch, since global routing detours its clock leaves through its crowded rows (``top-landing-7``). With the 3.6 um pitch starting at the strip's east edge, the analysis read 1.52% on VDD (now in the strip) and 1.50% on VSS, but in run ``top-grid-1`` a register-file leaf across that edge took four times its wire and failed the routed slew check at 116.6 ps (``runs/top-grid-1.rst``). The 3.6 um pitch now starts past the register file's east end, for the same 1.52% and 1.50% in that analysis. Sign-off's check on the layout of ``release-1.2``, with M6 straps on the 10.8 um pitch over the tiles too, read at most 1.72% and 1.83% at the top's own cells and 2.59% and 2.63% at the tiles. It draws each tile's current at the centre row of the tile's M5 straps, which the M6 straps on the die's pitch passed at 3.2 to 5.4 um, and most of the tiles' drop lay on that length of strap. The M6 straps over each tile therefore come from the tile's macro grid, which replaces the top's straps there: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row and none within 1 um of the tile's edges, where its signal pins lie, with vias of their own up to the M7 straps. OpenROAD's analysis on the layout of ``release-1.2``, with the grid drawn again, read 2.59% and 2.63% with the old straps (sign-off's own figures), 1.72% and 2.02% with the centred pairs on a 9.0 um pitch, and 1.47% and 1.75% on the 4.5 um pitch. Straps of the tile grid on M7 as well read worse, 1.91% and 2.10%, and a wider M6 strap (0.576 um) is an even multiple of the layer's minimum width, which the kit forbids (M6.W.3).
 
 Scan
 ----
