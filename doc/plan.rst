@@ -640,4 +640,4 @@ The self-checking top-level testbench compares every output with vectors generat
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. That RTL has not been laid out, so it is not yet a freeze. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. That RTL has been taken through the top's global route in run ``release-1.3`` but has no routed layout, so it is not yet a freeze. A later change of the RTL needs a reason from a report, a review or a failing test.

@@ -1,0 +1,104 @@
+Release 1.3 attempt: the RTL of 0406cba and the tiles' own M6 straps
+=====================================================================
+
+Run ``release-1.3`` is one ``make signoff`` on a clean clone with its ``build/`` linked to an empty folder, on this machine (15 cores, 48 GB). Its RTL is that of 0406cba, with the register port's reset wait of the plan's Clocks, resets and modes (``runs/port-reset-wait.rst``). Its top has a new grid over the tiles. The clone and its build folder stay in one place, so that a session that ends in the run can start ``make signoff`` again and keep every stage whose inputs have not changed.
+
+The tiles' M6 straps
+--------------------
+
+Sign-off's IR check on the layout of ``release-1.2`` read 2.587% on VDD and 2.627% on VSS at the tiles' nodes, against the top's 2.0%. It draws each tile's current at the centre row of the tile's M5 supply straps, and the top's M6 straps, on the die's 10.8 um pitch, passed that row at 3.2 to 5.4 um (``runs/release-1.2.rst``, The top's static drop).
+
+OpenROAD's own drop analysis (``analyze_power_grid``, not sign-off's check) was run on the final database of ``release-1.2``'s sign-off run with sign-off's layer resistances, bump points and power per instance over the load window. For each grid the supply wires and pins were deleted and the grid drawn again by ``pdn.tcl`` and ``grid.tcl`` on that database. The scripts of this probe are not in the repository. A first trial on the floorplan database of ``release-1.2`` showed that once the tile's macro grid has M6 straps, pdngen stops the top's M6 straps at each tile's halo, so the tile grid has to draw every M6 strap over the tile, not only the pair on its centre row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid over the tiles
+     - VDD
+     - VSS
+   * - as built (no redraw)
+     - 2.59%
+     - 2.63%
+   * - the top's M6 straps, drawn again
+     - 2.59%
+     - 2.63%
+   * - tile grid, M6 on a 9.0 um pitch with a pair on the centre row
+     - 1.72%
+     - 2.02%
+   * - the same with the tile grid's own M7 straps on 21.6 um, a pair over the centre column
+     - 1.91%
+     - 2.10%
+   * - tile grid, M6 straps of 0.576 um on a 9.0 um pitch
+     - 1.73%
+     - 1.71%
+   * - tile grid, M6 on a 4.5 um pitch with a pair on the centre row (eea8dc3)
+     - 1.47%
+     - 1.75%
+   * - the same, thirteen pairs clear of the tile's edges (082af45)
+     - 1.47%
+     - 1.75%
+
+With the 9.0 um pitch, taking one group of layers as ideal showed where the VSS node's 2.02% lies: 1.16% with M5 and V5 ideal, 1.41% with M6 and V6, 1.29% with M7 and V7, 1.55% with M8, V8 and M9, and 2.01% with M1 to M4 and their vias. The strap of 0.576 um is an even multiple of the M6 minimum width, which the kit's deck forbids (M6.W.3), so the 4.5 um pitch with the top's strap width of 0.288 um was taken. A wider pair needs V5 and V6 arrays that the top's straps have never been checked with.
+
+The first floorplan of the run (at eea8dc3) repeated the pattern to both edges of each tile: a pair over the tile's first 0.7 um, above its signal pins and past the ends of its M5 supply pins, and one at the far edge. pdngen could place no via on it (416 warnings ``PDN-0110 No via inserted between M5 and M6``). The pairs now keep 1 um clear of both edges (082af45), thirteen to a tile, and the floorplan gave no such warning.
+
+The run
+-------
+
+``make signoff`` started at 18:22:18 UTC on 28 December on a clean clone of 3f6d09e (the 9.0 um pitch). The clone was moved to eea8dc3 at 18:45, while the tile was still routing, since only the top's flow reads ``pdn.tcl``. The top's first floorplan showed the edge pairs above, so the run was stopped at 19:34 in the top's placement and started again in the same clone and build folder at 082af45. Every stage whose inputs had not changed kept its result: the tile's layout and the top's synthesis.
+
+The tile's layout came out byte for byte that of ``release-1.2`` (final netlist and abstract), and its whole sign-off run passed again (``SIGNOFF PASS bps_tile: 27 passed``, the lock check not applicable since the clone has no locked copy beside it; setup +13.8 ps at SS, hold +9.07 ps at FF, drop 0.28% at 9.10 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - wall time
+     - figures
+   * - synthesis
+     - 4.1 minutes
+     - 47,081 cells, against 47,447 on the RTL of 53019cd in the same count
+   * - floorplan
+     - 10.4 minutes
+     - no PDN-0110 warning
+   * - placement
+     - 10.7 minutes
+     -
+   * - clock tree
+     - 17.1 minutes
+     - setup +15.6 ps at SS, hold +16.0 ps at FF (``release-1.2``: +16.1 and +16.0 ps)
+   * - global route
+     - 99.3 minutes, 64.2 of them in the first global route
+     - no overflow after 11 rounds of 30 extra iterations, the spaced rule taken off 225 clock nets, 554,016 um of wire (532,802 in ``release-1.2``); after the repair setup **-159.0 ps** at SS on 14 endpoints and hold +8.4 ps at FF after 1,761 hold buffers, with 15 congestion violations left by the incremental route after the repair
+   * - detailed route
+     - stopped at 21:57 after a few minutes
+     -
+
+The first three stages ran beside a run of continuous integration on 082af45.
+
+Global routing
+--------------
+
+The global-route stage's report (``5_1_grt_timing.rpt``):
+
+.. code-block:: text
+
+   slow     setup WNS   -159.0 ps  TNS     -834.8 ps  hold WNS     24.6 ps
+   fast     setup WNS     75.3 ps  TNS        0.0 ps  hold WNS      8.4 ps
+     -159.0  22  u_ring_track/ring[1]$_DFF_P_/QN  ->  u_ring_track/usable$_DFF_P_/D
+     -148.0  14  u_ring_track/ring[1]$_DFF_P_/QN  ->  u_angle_scale/weight_held[7]$_DFF_P_/D
+     -112.3  14  u_ring_track/ring[1]$_DFF_P_/QN  ->  u_angle_scale/points_held[4]$_DFF_P_/D
+   [INFO FLW-0989] Global route: u_ring_track setup slack -159.0 ps into its registers, -159.0 ps out.
+
+Every failing path starts at the ring register ``u_ring_track/ring[1]``, whose net, as globally routed, left the front end's strip. The repair buffered it along its route, so its buffers now stand at (20.6, 146.1), (108.6, 129.9), (104.8, 250.6), (35.6, 295.9) and (15.7, 211.7) um: about 360 um of wire for loads that lie 65 to 105 um north of the driver, in the same strip. The first repair of the stage started at -464.8 ps and the hold repair at -179.1 ps, against -127.6 and -55.5 ps in ``release-1.2``. The final congestion report still names the net in a vertical hotspot of the register file's clock leaves:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+     srcs: net:ring\[1\] net:clknet_2_3__leaf_u_regfile\/g_profile\[7\].g_ring\[1\].ring_clk ...
+     comment: capacity:23 usage:207 overflow:184
+     bbox = (29.0700, 257.0700) - (29.6400, 257.6400) on Layer -
+
+A detailed route and an ECO on this database cannot recover 159 ps, so the run was stopped.
+
+Every global route of the top since ``release-1.1`` has spent most of its time in rounds of extra iterations on hotspots of this kind: single gcells in which the usage is about 200 against a capacity of about 20, named by one to a few clock nets, which the rounds clear only by taking the spaced rule off clock nets. The top's clock nets are held to M6 and M7 in global routing (``MIN_CLK_ROUTING_LAYER = M6``, which the floorplan stage writes into the database), and M6 is the top's only horizontal layer for them. Of the 24 hotspots in this run's congestion reports after 5 to 25 extra iterations, 18 lie on an M6 supply strap, where a strap pair of 0.672 um covers a whole gcell row of 0.57 um, against 19% of gcells over the die as a whole. That is a reading of the reports, not a proof of the mechanism.

@@ -35,9 +35,13 @@ Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its releas
 
 The layout of run `release-1.2` has the RTL frozen at commit 53019cd, which changed the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port left each reset through a four-phase handshake with its `clk_cfg` side. Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell.
 
-Commit 0406cba changes the register port's reset wait once more. With the four-phase handshake, a write presented just after three resets of minimum length a few cycles of `clk_cfg` apart (at 20:1 and slower `clk_cfg`) could be performed three times. The `clk` side now leaves reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The bench's `reset_bursts` run sweeps that case at 20:1 and then at 50:1 and passes on this RTL, and its sweep at 20:1 fails on the RTL of 53019cd. The access after a reset now completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, measured by `make measure-port-reset-time`), where the handshake took up to 22. This RTL has been through the bench, design, coverage and mutant checks of `make test` only. It has not been synthesized for layout, laid out or signed off, so it is not yet an RTL freeze, and every layout figure and hand-off view in this README is of 53019cd. The port is in the top, so the change needs a new run of the top and then a whole `make signoff`.
+Commit 0406cba changes the register port's reset wait once more. With the four-phase handshake, a write presented just after three resets of minimum length a few cycles of `clk_cfg` apart (at 20:1 and slower `clk_cfg`) could be performed three times. The `clk` side now leaves reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The bench's `reset_bursts` run sweeps that case at 20:1 and then at 50:1 and passes on this RTL, and its sweep at 20:1 fails on the RTL of 53019cd. The access after a reset now completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, measured by `make measure-port-reset-time`), where the handshake took up to 22. This RTL has been through the bench, design, coverage and mutant checks of `make test`, and through the top's synthesis, placement, clock tree and global route in run `release-1.3`, which was stopped at its global route (below). It has no routed layout and no sign-off run, so it is not yet an RTL freeze, and every layout figure and hand-off view in this README is of 53019cd. The port is in the top, so the change needs a new run of the top and then a whole `make signoff`.
 
 Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 straps 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The tile gave SIGNOFF PASS. The top passed 28 checks and failed its static drop: over the load window its own cells read at most 1.72% and 1.83%, but the tiles' nodes read up to 2.59% on VDD and 2.63% on VSS, most of it on the tiles' M5 supply straps between their centre row, where sign-off's analysis draws each tile's current, and the top's M6 straps 5.4 um away. `signoff/pending` lists the miss, and the top's verdict is SIGNOFF OPEN, so the macro is not signed off. The hand-off views that `make handoff` writes are those of this layout.
+
+Commits 3f6d09e to 082af45 give the top's grid M6 straps over each tile from the tile's own macro grid: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row, with vias of their own to the M7 straps (the plan's Power grid). OpenROAD's own drop analysis on the final database of `release-1.2`, with the grid drawn again and sign-off's bumps, resistances and power, read 1.47% on VDD and 1.75% on VSS with them, against 2.59% and 2.63% with the old straps, the same figures as sign-off's on that layout (`runs/release-1.3.rst`). Sign-off has not yet read a layout with this grid.
+
+Run `release-1.3`, one `make signoff` from an empty build folder on the RTL of 0406cba and this grid, rebuilt the tile byte for byte as in `release-1.2` (SIGNOFF PASS again) and took the top through its clock tree with the figures of `release-1.2` (setup +15.6 ps at SS, hold +16.0 ps at FF). Its global route then left setup at -159.0 ps at SS, on paths from the ring register of the radius tracker, whose net the global router had sent about 360 um round the front end's strip and over the tiles to loads 65 to 105 um away. The run was stopped at the start of detailed routing (`runs/release-1.3.rst`).
 
 ## Using the repository
 
@@ -84,7 +88,7 @@ Each stage appends its wall time and thread count to `times.txt` in its level's 
 | tile, 4 threads and 8 for routing | 1.9 | 2.7 | 4.1 | 3.7 | 5.8 | 19.3 | - | 3.7, views 5.8 |
 | top, 4 threads and 14 for routing and the ECO | 3.9 | 9.3 | 11.1 | 17.1 | 106.2 | 122.8 | 39.8 | 10.2 |
 
-The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) passed in 43.1 minutes on a clean clone of 800c598 (13 passed, the top's mutant check 724 s), with no other run beside it. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
+The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) passed in 43.1 minutes on a clean clone of 800c598 (13 passed, the top's mutant check 724 s), with no other run beside it, and in 42.4 minutes on a clean clone of 082af45 (13 passed, the top's mutant check 892 s) beside the first stages of the top in `release-1.3`. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
 
 ## Layout of the repository
 
@@ -105,10 +109,10 @@ The tile's stages ran beside a run of continuous integration, and took 47 minute
 
 The figures below come from run `release-1.2` unless a line names another run.
 
-- The RTL of commit 0406cba, with the register port's new reset wait, has no layout. The top's layout, its sign-off figures and the hand-off views are of the RTL of 53019cd, whose four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`. The scan, four-state and flat-timing checks, the equivalence and crossing checks of sign-off and the timing of the new flags (three synchronizers into `clk` and one register of `clk_cfg`) have not been run on it.
+- The RTL of commit 0406cba, with the register port's new reset wait, has no routed layout. The top's layout, its sign-off figures and the hand-off views are of the RTL of 53019cd, whose four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`. Run `release-1.3` took the new RTL through the top's global route and was stopped there at -159.0 ps of setup. The scan, four-state and flat-timing checks, the equivalence and crossing checks of sign-off and the routed timing of the new flags (three synchronizers into `clk` and one register of `clk_cfg`) have not been run on it.
 
-- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS, against 2.0%, and the two levels' drops add to 2.867% and 2.883% against 2.5%. The worst points are the tiles: sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply straps (0.12 um wide), and the top's M6 straps, 10.8 um apart, cross them 5.4 um above and below that row. In sign-off's current report of tile 14 the worst such strap segment carries 0.73 mA, which on its resistance of about 21 ohm is about 15 mV of the node's 18.1 mV, so most of the drop lies on those 5.4 um of the tile's own straps. The top's own cells read at most 1.72% and 1.83%, since the M5 straps east of the register file now stand 3.6 um apart (release 1.1 read 2.91% and 2.83% at clock buffers in the spine). M6 straps over the tiles at 5.4 um, or one through each tile's centre row, would shorten that path, and have not been tried. In a trial of the power-grid script on the floorplan database of `release-1.2` (nothing kept), a pair of M6 straps added to the tiles' own grid was drawn at an offset counted from each tile's south edge, so one pair can run through every tile's centre row. Such straps reach the M7 straps only if the tiles' grid also connects M6 to M7, and their effect on the drop has not been measured. `signoff/pending` lists the miss.
-- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. The cause has not been found.
+- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS in `release-1.2`, against 2.0%, and the two levels' drops add to 2.867% and 2.883% against 2.5%. The worst points are the tiles: sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply straps (0.12 um wide), which the top's M6 straps, on the die's 10.8 um pitch, passed at 3.2 to 5.4 um, and most of the drop lay on that length of the tile's straps. The grid of 082af45 gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one on the centre row, and OpenROAD's analysis of it on the layout of `release-1.2` reads 1.47% and 1.75% (not sign-off's figure). No layout with this grid has been routed, so `signoff/pending` still lists the miss.
+- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. Most of the global route goes on rounds of extra iterations (15 in `release-1.2`, 11 in `release-1.3`) over single gcells where a few clock nets read a usage of about 200 against a capacity of about 20, and the rounds end only once the spaced rule has been taken off over 200 clock nets. The top's clock nets are held to M6 and M7 in global routing, and 18 of the 24 hotspots in `release-1.3`'s reports lie on an M6 supply strap, whose pair covers a whole gcell row, against 19% of the die's gcells (`runs/release-1.3.rst`). In `release-1.3` a signal net caught in such a hotspot left the global route 159 ps short.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
 - The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps) on this layout, where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. Global routing still takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion in its crowded rows (GRT-0273), so a run whose routes there change can fail the check again.
