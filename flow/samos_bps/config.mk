@@ -73,11 +73,16 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 
 # routing
 # Clock nets that drive no register, the trunk along the spine and its
-# branches, are routed on M6 and M7 at double spacing (cts.tcl).
-# Leaves keep the default rule on the lower layers.
+# branches, take double spacing on M6 and M7 (cts.tcl), and leaves keep the
+# default rule. Every clock net may also use M4 and M5, with the default rule.
+# Held to M6 and M7, a clock net found no horizontal track in a gcell row
+# under an M6 strap pair: in release-1.3 global routing took 64 minutes over
+# such gcells, took the spaced rule off 225 clock nets and sent the tracker's
+# ring register round them, for -159 ps after its repair. With M4 and M5 the
+# same database routed in 26 s with no overflow and met setup after repair.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
 
 # cts
 # The tree is built from the flops' own flavour. Its wires above the leaves
