@@ -565,7 +565,7 @@ Clock tree
 
 Inside the tile, the clock pin drives exactly one root buffer (``clock_root``), placed at the pin, and the tile's whole tree hangs below it. The top's wire to the pin then has a single load, so it is common to the launch and capture of every path inside the tile, and the reconvergence credit covers it in flat timing. At the top, each tile's clock pin has a buffer of its own beside it, so the column's net over the inner tiles drives buffers only.
 
-Clock nets above the leaves take a rule of their own, and the leaves keep the default rule. At the top the rule is on M6 and M7, where the top routes its clocks, and gives twice the minimum spacing at the minimum width. The extraction rules give a wider wire the resistance per micron of a minimum one (11.8 ohm/um on M6, fitted over 1,112 routed clock nets of ``top-landing-4``), while the estimator of the clock-tree and global-route stages divides it by the rule's width. With the triple-width rule of ``top-landing-4`` the tree's long branches therefore read about half their routed resistance before routing: the branch below the register file's active-profile gate reached its registers 30.7 ps later once routed than at global route, and routing took 25.4 ps of hold at FF. In the tile the rule stays at three times the minimum width, because the kit forbids even multiples of it on M4 to M7 (M4.W.3 to M7.W.3), and at three times the minimum spacing on M4 and M5, as the kit's spacing table asks beside such a wire. The tile was signed off with it. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The register file's leaves are held to 20 um, since global routing detours the leaves in its crowded rows: one of 8 registers within 7 by 13.5 um took 96 um of wire and read 72.2 ps at TT once routed in ``top-landing-7``. The tile's leaves are held to 40 um and 20 registers.
+Clock nets above the leaves take a rule of their own, and the leaves keep the default rule. At the top the rule is on M6 and M7 and gives twice the minimum spacing at the minimum width. The top's clock nets are routed on M4 to M7, with the default rule on M4 and M5. Held to M6 and M7, they found no horizontal track in a gcell row under a pair of M6 supply straps, and in ``release-1.3`` global routing took 64 minutes over such gcells, took the rule off 225 clock nets and sent the tracker's ring register about 360 um round them (-159.0 ps of setup after its repair). From the same clock-tree database on M4 to M7 it routed in 26 s with no overflow, and its repair met setup. The extraction rules give a wider wire the resistance per micron of a minimum one (11.8 ohm/um on M6, fitted over 1,112 routed clock nets of ``top-landing-4``), while the estimator of the clock-tree and global-route stages divides it by the rule's width. With the triple-width rule of ``top-landing-4`` the tree's long branches therefore read about half their routed resistance before routing: the branch below the register file's active-profile gate reached its registers 30.7 ps later once routed than at global route, and routing took 25.4 ps of hold at FF. In the tile the rule stays at three times the minimum width, because the kit forbids even multiples of it on M4 to M7 (M4.W.3 to M7.W.3), and at three times the minimum spacing on M4 and M5, as the kit's spacing table asks beside such a wire. The tile was signed off with it. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The register file's leaves are held to 20 um, since global routing detours the leaves in its crowded rows: one of 8 registers within 7 by 13.5 um took 96 um of wire and read 72.2 ps at TT once routed in ``top-landing-7``. The tile's leaves are held to 40 um and 20 registers.
 
 The tracker's clock gates hang from one buffer of their own, the tracker's branch, so that the clock paths at the two ends of each path in the tracker's loop part only below it. Below the root they would carry the slow corner's 5% derates on every stage down to the leaves, about 30 ps on each half of the loop. The branch's gates lie in three places, the table gates north of the branch buffer, the radius and decision gates south of it and the count gate east of it, and each group of gates within 50 um (x plus y) has a buffer of its own below the branch buffer: one buffer driving all of them read 152.8 ps at the radius gates, routed at TT, in ``top-landing-6``.
 

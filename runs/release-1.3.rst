@@ -102,3 +102,42 @@ Every failing path starts at the ring register ``u_ring_track/ring[1]``, whose n
 A detailed route and an ECO on this database cannot recover 159 ps, so the run was stopped.
 
 Every global route of the top since ``release-1.1`` has spent most of its time in rounds of extra iterations on hotspots of this kind: single gcells in which the usage is about 200 against a capacity of about 20, named by one to a few clock nets, which the rounds clear only by taking the spaced rule off clock nets. The top's clock nets are held to M6 and M7 in global routing (``MIN_CLK_ROUTING_LAYER = M6``, which the floorplan stage writes into the database), and M6 is the top's only horizontal layer for them. Of the 24 hotspots in this run's congestion reports after 5 to 25 extra iterations, 18 lie on an M6 supply strap, where a strap pair of 0.672 um covers a whole gcell row of 0.57 um, against 19% of gcells over the die as a whole. That is a reading of the reports, not a proof of the mechanism.
+
+Clock nets on M4 to M7
+----------------------
+
+The global-route stage was run again by hand on a copy of this run's clock-tree database, in folders of its own, with a ``PRE_GLOBAL_ROUTE_TCL`` of one line, ``set_routing_layers -clock M4-M7`` (or ``M2-M7``), since the floorplan stage writes the clock layers into the database and the variable alone does not reach this stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - first global route
+     - rounds of extra iterations
+     - wire
+     - slew repairs
+     - setup at SS before and after repair
+     - hold at FF before repair
+   * - M6 to M7 (this run)
+     - 64.2 minutes
+     - 11, the rule taken off 225 clock nets
+     - 554,016 um
+     - 242 buffers on 130 nets
+     - -464.8 ps, -156.9 ps on 14 endpoints
+     - -179.1 ps on 1,202 endpoints
+   * - M4 to M7
+     - 26 s
+     - 0
+     - 496,434 um
+     - 10 buffers on 7 nets
+     - -25.7 ps, +0.03 ps
+     - -19.9 ps on 1,542 endpoints
+   * - M2 to M7
+     - 28 s
+     - 0
+     - 496,727 um
+     - 10 buffers on 7 nets
+     - -58.2 ps, 0.00 ps
+     - on 2,948 endpoints
+
+Commit 3bf989f sets ``MIN_CLK_ROUTING_LAYER`` to M4, the flow's default for ASAP7, in the routing settings, which the floorplan stage reads, so the top starts again from its floorplan. The spaced rule stays on M6 and M7, and the clock-tree stage's estimates are unchanged, so the routed clock-tree slew check after detailed routing decides whether the leaves still meet their slew.

@@ -41,7 +41,7 @@ Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 str
 
 Commits 3f6d09e to 082af45 give the top's grid M6 straps over each tile from the tile's own macro grid: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row, with vias of their own to the M7 straps (the plan's Power grid). OpenROAD's own drop analysis on the final database of `release-1.2`, with the grid drawn again and sign-off's bumps, resistances and power, read 1.47% on VDD and 1.75% on VSS with them, against 2.59% and 2.63% with the old straps, the same figures as sign-off's on that layout (`runs/release-1.3.rst`). Sign-off has not yet read a layout with this grid.
 
-Run `release-1.3`, one `make signoff` from an empty build folder on the RTL of 0406cba and this grid, rebuilt the tile byte for byte as in `release-1.2` (SIGNOFF PASS again) and took the top through its clock tree with the figures of `release-1.2` (setup +15.6 ps at SS, hold +16.0 ps at FF). Its global route then left setup at -159.0 ps at SS, on paths from the ring register of the radius tracker, whose net the global router had sent about 360 um round the front end's strip and over the tiles to loads 65 to 105 um away. The run was stopped at the start of detailed routing (`runs/release-1.3.rst`).
+Run `release-1.3`, one `make signoff` from an empty build folder on the RTL of 0406cba and this grid, rebuilt the tile byte for byte as in `release-1.2` (SIGNOFF PASS again) and took the top through its clock tree with the figures of `release-1.2` (setup +15.6 ps at SS, hold +16.0 ps at FF). Its global route then left setup at -159.0 ps at SS, on paths from the ring register of the radius tracker, whose net the global router had sent about 360 um round the front end's strip and over the tiles to loads 65 to 105 um away. The run was stopped at the start of detailed routing (`runs/release-1.3.rst`). Global routing had spent most of its time on gcells under the top's M6 straps, where clock nets held to M6 and M7 found no horizontal track. Commit 3bf989f lets clock nets use M4 and M5 as well, and `make signoff` was started again in the same clone and build folder, from the top's floorplan.
 
 ## Using the repository
 
@@ -112,7 +112,7 @@ The figures below come from run `release-1.2` unless a line names another run.
 - The RTL of commit 0406cba, with the register port's new reset wait, has no routed layout. The top's layout, its sign-off figures and the hand-off views are of the RTL of 53019cd, whose four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`. Run `release-1.3` took the new RTL through the top's global route and was stopped there at -159.0 ps of setup. The scan, four-state and flat-timing checks, the equivalence and crossing checks of sign-off and the routed timing of the new flags (three synchronizers into `clk` and one register of `clk_cfg`) have not been run on it.
 
 - The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS in `release-1.2`, against 2.0%, and the two levels' drops add to 2.867% and 2.883% against 2.5%. The worst points are the tiles: sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply straps (0.12 um wide), which the top's M6 straps, on the die's 10.8 um pitch, passed at 3.2 to 5.4 um, and most of the drop lay on that length of the tile's straps. The grid of 082af45 gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one on the centre row, and OpenROAD's analysis of it on the layout of `release-1.2` reads 1.47% and 1.75% (not sign-off's figure). No layout with this grid has been routed, so `signoff/pending` still lists the miss.
-- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. Most of the global route goes on rounds of extra iterations (15 in `release-1.2`, 11 in `release-1.3`) over single gcells where a few clock nets read a usage of about 200 against a capacity of about 20, and the rounds end only once the spaced rule has been taken off over 200 clock nets. The top's clock nets are held to M6 and M7 in global routing, and 18 of the 24 hotspots in `release-1.3`'s reports lie on an M6 supply strap, whose pair covers a whole gcell row, against 19% of the die's gcells (`runs/release-1.3.rst`). In `release-1.3` a signal net caught in such a hotspot left the global route 159 ps short.
+- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. Most of the global route goes on rounds of extra iterations (15 in `release-1.2`, 11 in `release-1.3`) over single gcells where a few clock nets read a usage of about 200 against a capacity of about 20, and the rounds end only once the spaced rule has been taken off over 200 clock nets. The top's clock nets are held to M6 and M7 in global routing, and 18 of the 24 hotspots in `release-1.3`'s reports lie on an M6 supply strap, whose pair covers a whole gcell row, against 19% of the die's gcells (`runs/release-1.3.rst`). In `release-1.3` a signal net caught in such a hotspot left the global route 159 ps short. With the clock nets allowed on M4 and M5 as well (commit 3bf989f), the same clock-tree database routed globally in 26 s with no extra round and met setup after its repair. That has not yet been through detailed routing.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
 - The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
 - The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps) on this layout, where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. Global routing still takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion in its crowded rows (GRT-0273), so a run whose routes there change can fail the check again.
