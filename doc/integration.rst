@@ -170,7 +170,7 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
      - VDD 2.87%, VSS 2.88%, not met
      - ``release-1.2``
 
-The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's M6 straps, 10.8 um apart, meet those pins 5.4 um above and below that row. The tiles' nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS), and in tile 14 about 15 mV of the node's 18.1 mV lies on the 5.4 um of strap between the centre row and the M6 crossings (0.73 mA on the worst segment, about 21 ohm). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um.
+The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's M6 straps of ``release-1.2``, on the die's 10.8 um pitch, met those pins 3.2 to 5.4 um above and below that row. In ``release-1.2`` the tiles' nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS), and in tile 14 about 15 mV of the node's 18.1 mV lies on the 5.4 um of strap between the centre row and the M6 crossings (0.73 mA on the worst segment, about 21 ohm). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um. The grid of the current flow draws each tile's M6 straps from the tile's own macro grid instead, with a pair on that row (Supply above). OpenROAD's drop analysis of that grid on the layout of ``release-1.2`` reads 1.47% on VDD and 1.75% on VSS, but no layout with it has been routed or signed off.
 
 Power
 -----
