@@ -141,3 +141,23 @@ The global-route stage was run again by hand on a copy of this run's clock-tree 
      - on 2,948 endpoints
 
 Commit 3bf989f sets ``MIN_CLK_ROUTING_LAYER`` to M4, the flow's default for ASAP7, in the routing settings, which the floorplan stage reads, so the top starts again from its floorplan. The spaced rule stays on M6 and M7, and the clock-tree stage's estimates are unchanged, so the routed clock-tree slew check after detailed routing decides whether the leaves still meet their slew.
+
+The second start
+----------------
+
+``make signoff`` was started again in the same clone and build folder at 22:16 UTC on 28 December, with the clone at 3bf989f, and the top's floorplan, placement and clock tree were built again. Their figures equal those of the first start (setup +15.6 ps at SS and hold +16.0 ps at FF after the clock tree, 66,090 cells). The global-route stage ended at 01:32 UTC on 29 December. The session ended during the first iteration of detailed routing, and ``make signoff`` was started once more at 04:38 UTC, with the clone at cc3e124, whose changes since 3bf989f are documents only. The tile's stages and the top's stages up to global route kept their results, and detailed routing started afresh from the global-route database.
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 2/30
+   Total          6566531        689242           10.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 496434 um
+   Took 28 seconds: global_route ...
+   Took 8578 seconds: repair_timing -setup_margin 0 -hold_margin 16 -repair_tns 100 -verbose
+   slow     setup WNS      0.0 ps  TNS        0.0 ps  hold WNS     26.9 ps
+   fast     setup WNS    282.3 ps  TNS        0.0 ps  hold WNS      2.2 ps
+   [INFO FLW-0989] Global route: u_ring_track setup slack 1.8 ps into its registers, 1.8 ps out.
+
+Global routing itself took 28 s with two extra iterations and no rule taken off a clock net, and the stage's repair met setup. The stage still took 153 minutes, 143 of them in one ``repair_timing``, almost all of it hold repair (below).
+
