@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). The views are written from the final databases of run ``release-1.2``, on the RTL of 53019cd, which these notes and the interface document describe. In that run the tile gave SIGNOFF PASS and the top passed every check of sign-off but its static drop at full load (Static IR drop), so the top is not signed off and the macro is not fit for integration on that count. The other targets that are not met stand in the README's list of open items. The last signed-off release, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). These notes and the interface document describe the RTL frozen at commit 0406cba. The views are written from the final databases of run ``release-1.2``, on the RTL of 53019cd, whose register port left each reset through a four-phase handshake that can perform a write three times after three quick resets at 20:1 and slower ``clk_cfg``. In that run the tile gave SIGNOFF PASS and the top passed every check of sign-off but its static drop at full load. Run ``release-1.3`` laid out the RTL of 0406cba and met the top's drop (Static IR drop), but its top has no finished sign-off run with the drop's pending row removed and no views, so the top is not signed off and the macro is not fit for integration on that count. The other targets that are not met stand in the README's list of open items. The last signed-off release, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times.
 
 Outline
 -------
@@ -148,7 +148,7 @@ The macro is fed at bumps on M9, each a 16 um pad over the three straps of its n
 Static IR drop
 --------------
 
-The specification allows a static drop of 2.5% on each rail, split as 0.5% in the tile and 2.0% at the top, since the drops of the two levels add. The drop is read by sign-off at TT, from the bump points above, at the power of the full-load workload over the bench's load window (1290 to 3555 ns), after reset, the register writes and the pipeline fill. The top does not meet its share at full load.
+The specification allows a static drop of 2.5% on each rail, split as 0.5% in the tile and 2.0% at the top, since the drops of the two levels add. The drop is read by sign-off at TT, from the bump points above, at the power of the full-load workload over the bench's load window (1290 to 3555 ns), after reset, the register writes and the pipeline fill. Both levels meet their shares.
 
 .. list-table::
    :header-rows: 1
@@ -160,17 +160,17 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
    * - tile
      - 0.5%
      - VDD 0.28%, VSS 0.26% (9.1 mW)
-     - ``release-1.2``
+     - ``release-1.3``
    * - top
      - 2.0%
-     - VDD 2.59%, VSS 2.63% (173.2 mW with the tiles), not met
-     - ``release-1.2``
+     - VDD 1.46%, VSS 1.75% (173.9 mW with the tiles)
+     - ``release-1.3``
    * - sum
      - 2.5%
-     - VDD 2.87%, VSS 2.88%, not met
-     - ``release-1.2``
+     - VDD 1.74%, VSS 2.01%
+     - ``release-1.3``
 
-The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's M6 straps of ``release-1.2``, on the die's 10.8 um pitch, met those pins 3.2 to 5.4 um above and below that row. In ``release-1.2`` the tiles' nodes read 2.00 to 2.59% on VDD and 1.73 to 2.63% on VSS, the worst in tile 14 (VDD) and tile 3 (VSS), and in tile 14 about 15 mV of the node's 18.1 mV lies on the 5.4 um of strap between the centre row and the M6 crossings (0.73 mA on the worst segment, about 21 ohm). The top's own cells read at most 1.72% on VDD and 1.83% on VSS, at clock buffers of the unwrap at (107.8, 191.4) um. The grid of the current flow draws each tile's M6 straps from the tile's own macro grid instead, with a pair on that row (Supply above). OpenROAD's drop analysis of that grid on the layout of ``release-1.2`` reads 1.47% on VDD and 1.75% on VSS, but no layout with it has been routed or signed off.
+The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's grid gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one of them on that row (Supply above). In ``release-1.3`` the worst nodes are those of tile 10 on VDD (1.46%) and tile 3 on VSS (1.75%). The top's own cells read at most 1.37% on VDD and 1.51% on VSS, at clock buffers in the spine's west end near (65, 147) um. In ``release-1.2``, whose M6 straps over the tiles ran on the die's 10.8 um pitch and passed that row at 3.2 to 5.4 um, the tiles' nodes read up to 2.59% and 2.63%.
 
 Power
 -----
@@ -328,7 +328,7 @@ Mission mode holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1,
      - ``clk_cfg``
      - the ``clk_cfg`` flops
 
-In ``release-1.2`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 or 3,042 in each of the chains 0 to 15 (the tile's and 483 or 484 of the top's ``clk`` flops) and 89 in the configuration chain, 48,747 scan flops in all, shifted in 3,298 cycles at 10 ns.
+In ``release-1.3`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 or 3,042 in each of the chains 0 to 15 (the tile's and 483 or 484 of the top's ``clk`` flops) and 87 in the configuration chain, 48,746 scan flops in all, shifted in 3,298 cycles at 10 ns.
 
 Views
 -----

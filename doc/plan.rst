@@ -565,7 +565,7 @@ Clock tree
 
 Inside the tile, the clock pin drives exactly one root buffer (``clock_root``), placed at the pin, and the tile's whole tree hangs below it. The top's wire to the pin then has a single load, so it is common to the launch and capture of every path inside the tile, and the reconvergence credit covers it in flat timing. At the top, each tile's clock pin has a buffer of its own beside it, so the column's net over the inner tiles drives buffers only.
 
-Clock nets above the leaves take a rule of their own, and the leaves keep the default rule. At the top the rule is on M6 and M7 and gives twice the minimum spacing at the minimum width. The top's clock nets are routed on M4 to M7, with the default rule on M4 and M5. Held to M6 and M7, they found no horizontal track in a gcell row under a pair of M6 supply straps, and in ``release-1.3`` global routing took 64 minutes over such gcells, took the rule off 225 clock nets and sent the tracker's ring register about 360 um round them (-159.0 ps of setup after its repair). From the same clock-tree database on M4 to M7 it routed in 26 s with no overflow, and its repair met setup. The extraction rules give a wider wire the resistance per micron of a minimum one (11.8 ohm/um on M6, fitted over 1,112 routed clock nets of ``top-landing-4``), while the estimator of the clock-tree and global-route stages divides it by the rule's width. With the triple-width rule of ``top-landing-4`` the tree's long branches therefore read about half their routed resistance before routing: the branch below the register file's active-profile gate reached its registers 30.7 ps later once routed than at global route, and routing took 25.4 ps of hold at FF. In the tile the rule stays at three times the minimum width, because the kit forbids even multiples of it on M4 to M7 (M4.W.3 to M7.W.3), and at three times the minimum spacing on M4 and M5, as the kit's spacing table asks beside such a wire. The tile was signed off with it. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The register file's leaves are held to 20 um, since global routing detours the leaves in its crowded rows: one of 8 registers within 7 by 13.5 um took 96 um of wire and read 72.2 ps at TT once routed in ``top-landing-7``. The tile's leaves are held to 40 um and 20 registers.
+Clock nets above the leaves take a rule of their own, and the leaves keep the default rule. At the top the rule is on M6 and M7 and gives twice the minimum spacing at the minimum width. The top's clock nets are routed on M4 to M7, with the default rule on M4 and M5. Held to M6 and M7, they found no horizontal track in a gcell row under a pair of M6 supply straps, and in ``release-1.3`` global routing took 64 minutes over such gcells, took the rule off 225 clock nets and sent the tracker's ring register about 360 um round them (-159.0 ps of setup after its repair). On M4 to M7 it routed in 28 s in ``release-1.3`` with no overflow and no rule taken off, and the routed slew at the register clock pins read at most 24.6 ps at TT. The extraction rules give a wider wire the resistance per micron of a minimum one (11.8 ohm/um on M6, fitted over 1,112 routed clock nets of ``top-landing-4``), while the estimator of the clock-tree and global-route stages divides it by the rule's width. With the triple-width rule of ``top-landing-4`` the tree's long branches therefore read about half their routed resistance before routing: the branch below the register file's active-profile gate reached its registers 30.7 ps later once routed than at global route, and routing took 25.4 ps of hold at FF. In the tile the rule stays at three times the minimum width, because the kit forbids even multiples of it on M4 to M7 (M4.W.3 to M7.W.3), and at three times the minimum spacing on M4 and M5, as the kit's spacing table asks beside such a wire. The tile was signed off with it. The tree builder clusters each leaf to at most 12 registers within 30 um at the top, and a leaf that the later edits leave wider than 35 um or with more than 12 registers is split again, so that the leaves meet the clock-pin slew at SS on the default rule. The register file's leaves are held to 20 um, since global routing detours the leaves in its crowded rows: one of 8 registers within 7 by 13.5 um took 96 um of wire and read 72.2 ps at TT once routed in ``top-landing-7``. The tile's leaves are held to 40 um and 20 registers.
 
 The tracker's clock gates hang from one buffer of their own, the tracker's branch, so that the clock paths at the two ends of each path in the tracker's loop part only below it. Below the root they would carry the slow corner's 5% derates on every stage down to the leaves, about 30 ps on each half of the loop. The branch's gates lie in three places, the table gates north of the branch buffer, the radius and decision gates south of it and the count gate east of it, and each group of gates within 50 um (x plus y) has a buffer of its own below the branch buffer: one buffer driving all of them read 152.8 ps at the radius gates, routed at TT, in ``top-landing-6``.
 
@@ -576,7 +576,7 @@ The clock-tree stage delays groups of registers that arrive more than 15 ps (``c
 Power grid
 ----------
 
-The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 straps on a 10.8 um pitch over the register file (the front end's strip and the spine's west end, up to x = 69.7 um) with one more pair just inside the east ends of the strip's rows and on a 3.6 um pitch from x = 73.3 um, M6 straps on a 10.8 um pitch outside the tiles and on a 4.5 um pitch over them, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). The front end's rows end 2 um short of the tiles, and on the regular pitch the last 10 um of each of their VDD rails had no via to M5, so the cells at those row ends read the top's worst drop in ``top-landing-4`` (2.11% at (36.6, 217.9) um, where the same rows read 0.3% 15 um further west). Six more VDD bumps over the strip moved that figure by 0.02%, so the drop there came from the rails and not from the bumps, and the extra pair of straps was added instead. No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail. Over the workload's load window the top's logic draws up to 8 W/mm2 in 10 um bins of the spine, and with M5 straps on a 10.8 um pitch everywhere sign-off's IR check on the layout of ``release-1.1`` read 2.91% on VDD and 2.83% on VSS there over that window. In OpenROAD's own drop analysis (``analyze_power_grid``, not sign-off's check) on that layout, with sign-off's bump points and power per instance, the grid read 2.90% and 2.83%, and 1.30% on VDD with M1 or M2 taken as ideal, so the rails between the M5 straps carried most of the drop. With the grid drawn again by pdngen on that layout at an M5 pitch of 5.4, 3.6 and 2.7 um everywhere, that analysis read 1.78% and 1.84%, 1.30% and 1.50%, and 1.21% and 1.31% on VDD and VSS. The register file keeps the 10.8 um pitch, since global routing detours its clock leaves through its crowded rows (``top-landing-7``). With the 3.6 um pitch starting at the strip's east edge, the analysis read 1.52% on VDD (now in the strip) and 1.50% on VSS, but in run ``top-grid-1`` a register-file leaf across that edge took four times its wire and failed the routed slew check at 116.6 ps (``runs/top-grid-1.rst``). The 3.6 um pitch now starts past the register file's east end, for the same 1.52% and 1.50% in that analysis. Sign-off's check on the layout of ``release-1.2``, with M6 straps on the 10.8 um pitch over the tiles too, read at most 1.72% and 1.83% at the top's own cells and 2.59% and 2.63% at the tiles. It draws each tile's current at the centre row of the tile's M5 straps, which the M6 straps on the die's pitch passed at 3.2 to 5.4 um, and most of the tiles' drop lay on that length of strap. The M6 straps over each tile therefore come from the tile's macro grid, which replaces the top's straps there: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row and none within 1 um of the tile's edges, where its signal pins lie, with vias of their own up to the M7 straps. OpenROAD's analysis on the layout of ``release-1.2``, with the grid drawn again, read 2.59% and 2.63% with the old straps (sign-off's own figures), 1.72% and 2.02% with the centred pairs on a 9.0 um pitch, and 1.47% and 1.75% on the 4.5 um pitch. Straps of the tile grid on M7 as well read worse, 1.91% and 2.10%, and a wider M6 strap (0.576 um) is an even multiple of the layer's minimum width, which the kit forbids (M6.W.3).
+The tile has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch, which are its supply pins. An M4 and M5 ring sits in the margin. M4 straps over the rows were left out, because they blocked the stacked vias from M2 to M5 beside them. The top's grid is drawn in the floorplan stage (``flow/samos_bps/pdn.tcl``, then ``grid.tcl``), before any cell is placed. It has M1 and M2 rails, M5 straps on a 10.8 um pitch over the register file (the front end's strip and the spine's west end, up to x = 69.7 um) with one more pair just inside the east ends of the strip's rows and on a 3.6 um pitch from x = 73.3 um, M6 straps on a 10.8 um pitch outside the tiles and on a 4.5 um pitch over them, M7 straps of 0.544 um on a 21.6 um pitch, and an M8 and M9 mesh on a 21.6 um pitch over the die, which reaches each tile's M5 pins through a macro grid. Each rail of the mesh is a group of three straps of 2 um, 1 um apart, with the M7 to M8 and M8 to M9 vias on every crossing. The deck allows M8 and M9 wires of at most 2 um, with 1 um between such wires, and a single strap of 1.6 um left 2.8% of drop on VDD and 2.9% on VSS over the spine. The top is fed at bumps on a 43.2 um grid per rail, each a 16 um pad over the three M9 straps of its net. The VDD row over the spine and the VSS rows 21.6 um either side of it, where the top's logic draws its current, have a bump on every group of their rail, on a 21.6 um pitch. Sign-off takes nine points under each pad, three along the middle of each strap (``flow/samos_bps/bumps.py`` prints them). The front end's rows end 2 um short of the tiles, and on the regular pitch the last 10 um of each of their VDD rails had no via to M5, so the cells at those row ends read the top's worst drop in ``top-landing-4`` (2.11% at (36.6, 217.9) um, where the same rows read 0.3% 15 um further west). Six more VDD bumps over the strip moved that figure by 0.02%, so the drop there came from the rails and not from the bumps, and the extra pair of straps was added instead. No row, strap, via or bump enters the keep-out, and the floorplan check in CI holds every layer to that. The static drop is shared as 0.5% in the tile and 2.0% at the top, which add to the 2.5% budget of each rail. Over the workload's load window the top's logic draws up to 8 W/mm2 in 10 um bins of the spine, and with M5 straps on a 10.8 um pitch everywhere sign-off's IR check on the layout of ``release-1.1`` read 2.91% on VDD and 2.83% on VSS there over that window. In OpenROAD's own drop analysis (``analyze_power_grid``, not sign-off's check) on that layout, with sign-off's bump points and power per instance, the grid read 2.90% and 2.83%, and 1.30% on VDD with M1 or M2 taken as ideal, so the rails between the M5 straps carried most of the drop. With the grid drawn again by pdngen on that layout at an M5 pitch of 5.4, 3.6 and 2.7 um everywhere, that analysis read 1.78% and 1.84%, 1.30% and 1.50%, and 1.21% and 1.31% on VDD and VSS. The register file keeps the 10.8 um pitch, since global routing detours its clock leaves through its crowded rows (``top-landing-7``). With the 3.6 um pitch starting at the strip's east edge, the analysis read 1.52% on VDD (now in the strip) and 1.50% on VSS, but in run ``top-grid-1`` a register-file leaf across that edge took four times its wire and failed the routed slew check at 116.6 ps (``runs/top-grid-1.rst``). The 3.6 um pitch now starts past the register file's east end, for the same 1.52% and 1.50% in that analysis. Sign-off's check on the layout of ``release-1.2``, with M6 straps on the 10.8 um pitch over the tiles too, read at most 1.72% and 1.83% at the top's own cells and 2.59% and 2.63% at the tiles. It draws each tile's current at the centre row of the tile's M5 straps, which the M6 straps on the die's pitch passed at 3.2 to 5.4 um, and most of the tiles' drop lay on that length of strap. The M6 straps over each tile therefore come from the tile's macro grid, which replaces the top's straps there: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row and none within 1 um of the tile's edges, where its signal pins lie, with vias of their own up to the M7 straps. OpenROAD's analysis on the layout of ``release-1.2``, with the grid drawn again, read 2.59% and 2.63% with the old straps (sign-off's own figures), 1.72% and 2.02% with the centred pairs on a 9.0 um pitch, and 1.47% and 1.75% on the 4.5 um pitch. Sign-off's check on the layout of ``release-1.3``, with these pairs, read 1.46% on VDD and 1.75% on VSS, at the nodes of tiles 10 and 3, and at most 1.37% and 1.51% at the top's own cells. Straps of the tile grid on M7 as well read worse, 1.91% and 2.10%, and a wider M6 strap (0.576 um) is an even multiple of the layer's minimum width, which the kit forbids (M6.W.3).
 
 Scan
 ----
@@ -640,4 +640,4 @@ The self-checking top-level testbench compares every output with vectors generat
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. That RTL has been taken through the top's global route in run ``release-1.3`` but has no routed layout, so it is not yet a freeze. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 0406cba, the RTL of run ``release-1.3``. A later change of the RTL needs a reason from a report, a review or a failing test.

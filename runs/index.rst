@@ -380,13 +380,13 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - port-reset-wait.rst
    * - ``release-1.3``
      - both
-     - 3f6d09e, eea8dc3 and 082af45, RTL of 0406cba
-     - ``make signoff`` from an empty build folder, stopped and started again at the top's floorplan for the tiles' M6 pairs; the tile to SIGNOFF PASS (its layout that of ``release-1.2``), the top through global route; stopped at the start of detailed routing with setup at -159.0 ps
-     - -159.0 at global route (tile +13.8)
-     - -834.8 at global route
-     - +8.4 at global route (tile +9.1)
+     - 3f6d09e, eea8dc3, 082af45, 3bf989f, cc3e124 and 9f83f36, RTL of 0406cba
+     - ``make signoff`` from an empty build folder, started again at the top's floorplan for the tiles' M6 pairs and for the clock nets on M4 to M7, then at detailed routing; the tile to SIGNOFF PASS (its layout that of ``release-1.2``), the top to GDS; the top's sign-off failed only on the pending row of its met drop (1.46% and 1.75%) and on the record, and its second sign-off run was lost with the machine; rebuilt from an empty build folder on a new machine up to the top's global route
+     - +5.5 at sign-off (tile +13.8)
      - 0
+     - met in sign-off's slack check, +9.2 in the ECO stage (tile +9.1)
+     - 0
+     - 0 after detailed routing
+     - 68,262 after the ECO, 19,247 in each tile
      - -
-     - 68,226 at global route (the stage's count), 19,247 in each tile
-     - 8,766.1 of top cells at global route, 2,604.5 in each tile
      - release-1.3.rst

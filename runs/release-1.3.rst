@@ -161,3 +161,88 @@ The second start
 
 Global routing itself took 28 s with two extra iterations and no rule taken off a clock net, and the stage's repair met setup. The stage still took 153 minutes, 143 of them in one ``repair_timing``, almost all of it hold repair (below).
 
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage, second start
+     - wall time
+     - figures
+   * - floorplan, placement, clock tree
+     - 10.7, 12.3 and 19.7 minutes
+     - as in the first start
+   * - global route
+     - 153.2 minutes, 143 of them in one ``repair_timing``
+     - no overflow, 496,434 um of wire, 28 s of global routing with two extra iterations; setup 0.0 ps at SS and hold +2.2 ps at FF after the repair (RSZ-0064); tracker +1.8 ps
+   * - detailed route
+     - 112.3 minutes (the third start)
+     - violations by iteration 16,404, 1,781, 1,108, 20, 11, 11, 0; 402,773 um of wire
+   * - routed clock-tree slew check
+     - in the ECO stage
+     - worst register pin 24.6 ps at TT, no leaf pin over 55 ps (38.0 ps in ``release-1.2``)
+   * - ECO
+     - 41.3 minutes
+     - setup -2.8 ps at SS and hold -12.1 ps at FF on 32 endpoints on the extracted routed top; 1 slew buffer, 41 hold buffers and 16 threshold swaps, no instance moved; 84 nets routed again in seven rounds, then a second pass with nothing to repair; setup +5.5 ps at SS and hold +9.2 ps at FF after it
+   * - final
+     - 10.9 minutes
+     -
+
+The tile's stages of the first start took 1.6 (synthesis), 2.1 (floorplan), 4.5 (placement), 3.9 (clock tree), 5.5 (global route), 23.5 (detailed route), 3.6 (final) and 6.1 minutes (views).
+
+Hold repair at global route
+---------------------------
+
+Of the global-route stage's 153 minutes, 143 went to the hold repair of ``repair_timing``. Its log seems to stall, with the worst slack at +2.142 ps on one landing register for 1,360 iterations:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1542 endpoints with hold violations.
+        180 |       0 |     533 |            0 |    +0.1% |   2.142 |   0.000 | u_min_tree/g_landing[12].landed_sum[9]$_DFF_P_/D
+       1540 |       0 |     741 |            0 |    +0.2% |   2.142 |   0.000 | u_min_tree/g_landing[12].landed_sum[9]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+
+The same stage was read again on a copy of the clock-tree database, in a folder of its own at 2 threads. The iteration count is one visit of an endpoint under the 16 ps margin, worst first, and the first pass visits every one of the 1,542. The landing register (tile 12's ``lm_sum[9]``, driving the register's D pin over 15.9 fF of wire) started at -20.0 ps at FF, with +629 ps of setup, and one visit puts at most one buffer on its path, which lifted it to +2.1 ps. The later visits repaired other endpoints, about one buffer each, while the worst slack waited for the second pass. Each visit cost about 5 s, because every hold buffer was routed globally and its parasitics estimated at once, where the clock-tree stage's repair on placement parasitics costs about 0.05 s. The database gained 1,594 hold buffers, against the 21 that the log reports. The landing register ended at +31.0 ps, and the +2.2 ps of the report is the register file's ``active_base[9]``.
+
+A trial from the same database split the repair: setup first on the global-route estimate, then hold with the new nets on the placement estimate inside one incremental route (``est::set_parasitics_src placement``, an internal command of OpenROAD's estimator, so that every net routed before keeps its global-route parasitics), then hold again on the global-route estimate. The repair took 508 s in place of 7,806 s, at 2 threads in place of 14, with setup 0.0 ps at SS and hold +10.1 ps at FF against +2.2 ps, 1,660 hold buffers and no RSZ-0064. The trial stopped at global route, so what routing takes from its hold is not known. The change is not in the flow, because the release's layout must rebuild from the committed scripts, and it stands in the README's open items.
+
+Sign-off
+--------
+
+``make signoff`` ended at 09:10 UTC with the top's sign-off run failing two checks. Its IR check passed the drop (VDD 1.46% at tile 10's node, VSS 1.75% at tile 3's, 173.9 mW), and failed only because ``signoff/pending`` still listed it:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1058 s
+           fail pending/*: nothing fails under the pending row samos_bps:ir: remove the row
+   FAIL  record       18 of 20 items passed, 0 s
+           fail excepted_endpoints: 409, recorded as 405 (within 0.02)
+           fail wire_length_um: 4.0304e+05, recorded as 4.2125e+05 (within 8.43e+03)
+
+The record failed on figures recorded from ``release-1.2``. The tile's sign-off run of the third start passed (``SIGNOFF PASS bps_tile: 27 passed``). The scan shift, four-state and clock-gate checks passed beside the top's run, each with its bad case rejected. The row was taken out of ``signoff/pending`` (commit 9f83f36), and the top's sign-off run was started again at 09:10 UTC on the same databases with ``--record``, followed by the hand-off and the flat-timing check.
+
+That run did not end. The session stopped during it, and the machine was then replaced, which took the clone and its build folder with it. No sign-off run with the pending row removed, no renewed record, no hand-off views and no flat timing exist of this layout, so the top of ``release-1.3`` is not signed off, and ``runs/signoff.csv`` still holds the figures of ``release-1.2``. The pictures in ``runs/`` were drawn from this run's GDS by ``make pictures`` before the machine was replaced.
+
+The rebuild
+-----------
+
+``make signoff`` was started again at 11:50 UTC on 29 December, on a new machine of the same kind, from a clean clone of 9f83f36 with an empty build folder, at the same thread counts. Its stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - tile, synthesis to views
+     - 1.4, 1.9, 2.3 and 2.6 (placement), 4.1, 6.4, 21.0, 4.0 and 7.2 minutes
+     - as in the first start
+   * - top synthesis, floorplan, placement, clock tree
+     - 3.4, 8.3, 11.1 and 18.2 minutes
+     - setup +15.6 ps at SS and hold +16.0 ps at FF after the clock tree, as in the first start
+   * - top global route
+     - still running at the end of the session
+     - its hold repair's log repeats that of the second start (the landing register at +2.142 ps)
+
+So far the rebuild gives the first start's figures on the new machine. A session that finds its build folder can let ``make signoff`` go on from the last finished stage.
+

@@ -4,44 +4,40 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows the routed top of run `release-1.2`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from its GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
+The picture shows the routed top of run `release-1.3`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from its GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
 
 ## Targets and results
 
-Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, the top's sign-off run and own checks after it at commit 7f10299, and the hand-off with its power check at commit 8a6e044, whose bench starts its symbol stream in a way that Verilator builds with the netlists (`runs/release-1.2.rst`). The top is not signed off. The register port's reset wait has changed in the RTL since (commit 0406cba, see Status), and that RTL has not been laid out.
+Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, the top's sign-off run and own checks after it at commit 7f10299, and the hand-off with its power check at commit 8a6e044, whose bench starts its symbol stream in a way that Verilator builds with the netlists (`runs/release-1.2.rst`). The top is not signed off. Rows that name run `release-1.3` come from the layout of the RTL frozen at commit 0406cba, whose top's last sign-off run failed only on a pending row and on the record, and whose second sign-off run did not end (see Status).
 
 | target | specification | measured |
 |---|---|---|
 | main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps, hold at FF +9.1 ps |
-| main clock, top | the same | setup +7.4 ps at SS (the register port's read data), hold at FF +8.3 ps |
+| main clock, top | the same | setup +7.4 ps at SS (the register port's read data), hold at FF +8.3 ps; `release-1.3`: setup +5.5 ps at SS, hold met at FF in sign-off's slack check, +9.2 ps in the ECO stage's extracted timing |
 | flat timing across the hierarchy | setup and hold at zero or better | setup +7.4 ps at SS, hold at FF +8.3 ps (target +5 ps) |
 | latency | at most 56 cycles | 49 cycles (bench `workload`) |
 | throughput | one symbol per cycle | 1000 symbols per kcycle (bench `workload`) |
 | tile size | planned 22,000 cells | 19,247 placed cells at 10 test angles |
 | top size | planned 40,000 synthesized cells of its own | 47,431 cells at synthesis, 44,364 without buffers and ties (limit 80,100), 69,261 placed and routed |
 | clock-pin slew, tile | at most 60 ps at TT | 29.7 ps |
-| clock-pin slew, top | at most 60 ps at TT | 38.0 ps |
+| clock-pin slew, top | at most 60 ps at TT | 38.0 ps; `release-1.3`: 24.6 ps in the flow's routed clock-tree slew check |
 | static IR drop, tile | 0.5% per rail | VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
-| static IR drop, top | 2.0% per rail | **VDD 2.59%, VSS 2.63% over the load window (173.2 mW), not met**, at the tiles' nodes; the top's own cells at most 1.72% and 1.83% |
+| static IR drop, top | 2.0% per rail | **VDD 2.59%, VSS 2.63% over the load window (173.2 mW), not met**, at the tiles' nodes; `release-1.3`, with the tiles' own M6 pairs: VDD 1.46%, VSS 1.75% (173.9 mW), the top's own cells at most 1.37% and 1.51% |
 | idle power | at most 15% of full load | 2.8% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
 | 16APSK half rate on 8 tiles | at most 45% of full load | 30.8% (full load 171.8 mW) |
 | clock-gated flops | at least 92% | 99.7% (48,595 of 48,755) |
 | SLVT share | at most 32% of cells | 5.1% of both levels' cells (top 1,794 of 69,261) |
-| `make signoff` from an empty build folder | within 5.5 hours | **about 7 h 30 min from the stage times of `release-1.2`, not met**; 3 h 49 min in `release-1.1` |
+| `make signoff` from an empty build folder | within 5.5 hours | **about 7 h 40 min from the stage times of `release-1.3` (6 h 55 min of the two levels' flows, the top's sign-off and hand-off after them), not met**; 3 h 49 min in `release-1.1` |
 
 ## Status
 
-Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels (`runs/release-1.1.rst`). Its sign-off configuration averaged the workload's power over the whole run, reset, register writes and pipeline fill included. Over the bench's load window the top's static drop on that layout is 2.91% on VDD and 2.83% on VSS, at clock buffers in the spine, so release 1.1 misses its 2.0% there. `runs/index.rst` lists every run.
+Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its release run gave SIGNOFF PASS at both levels (28 checks at the tile, 30 at the top) with `signoff/pending` empty, every project check passed and rejected its bad case, and `signoff run --release` then passed at both levels (`runs/release-1.1.rst`). Over the bench's load window its top's static drop is 2.91% on VDD and 2.83% on VSS, so release 1.1 misses its 2.0% there. `runs/index.rst` lists every run.
 
-The layout of run `release-1.2` has the RTL frozen at commit 53019cd, which changed the reset behaviour at the ports: `m_axis_tvalid` is low while `rst_n` is low, and the register port left each reset through a four-phase handshake with its `clk_cfg` side. Release 1.1's layout has the RTL of 84bff51, in which `m_axis_tvalid` stayed high for three edges after `rst_n` fell.
+The RTL is now frozen at commit 0406cba. Since release 1.1 it changed the reset behaviour at the ports twice: `m_axis_tvalid` is low while `rst_n` is low (commit 53019cd), and the register port's `clk` side leaves each reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The four-phase handshake of 53019cd could perform a write three times after three resets of minimum length a few cycles of `clk_cfg` apart at 20:1 and slower `clk_cfg`. The bench's `reset_bursts` run sweeps that case at 20:1 and at 50:1 and passes on 0406cba, and its sweep at 20:1 fails on 53019cd. An access after a reset completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, `make measure-port-reset-time`).
 
-Commit 0406cba changes the register port's reset wait once more. With the four-phase handshake, a write presented just after three resets of minimum length a few cycles of `clk_cfg` apart (at 20:1 and slower `clk_cfg`) could be performed three times. The `clk` side now leaves reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The bench's `reset_bursts` run sweeps that case at 20:1 and then at 50:1 and passes on this RTL, and its sweep at 20:1 fails on the RTL of 53019cd. The access after a reset now completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, measured by `make measure-port-reset-time`), where the handshake took up to 22. This RTL has been through the bench, design, coverage and mutant checks of `make test`, and through the top's synthesis, placement, clock tree and global route in run `release-1.3`, which was stopped at its global route (below). It has no routed layout and no sign-off run, so it is not yet an RTL freeze, and every layout figure and hand-off view in this README is of 53019cd. The port is in the top, so the change needs a new run of the top and then a whole `make signoff`.
+Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, in one `make signoff` from an empty build folder that was started again twice in the same clone and build folder (`runs/release-1.3.rst`). The tile's layout is byte for byte that of `release-1.2` and gave SIGNOFF PASS. The top's static drop now meets its 2.0% (1.46% on VDD, 1.75% on VSS), and its sign-off run failed only on the pending row of that drop and on the figures recorded from `release-1.2`. The row was taken out (commit 9f83f36) and the top's sign-off run started again with `--record`, but the session stopped during it and the machine was then replaced, which took the build folder with it. So the top of `release-1.3` has no SIGNOFF PASS, `runs/signoff.csv` still holds the figures of `release-1.2`, and no hand-off views of this layout exist. `make signoff` was started again from an empty build folder on the new machine and gave the first start's figures up to the top's clock tree (`runs/release-1.3.rst`, The rebuild).
 
-Run `release-1.2` built both levels on the RTL of 53019cd, with the top's M5 straps 3.6 um apart east of the register file (`runs/top-grid-1.rst`). The tile gave SIGNOFF PASS. The top passed 28 checks and failed its static drop: over the load window its own cells read at most 1.72% and 1.83%, but the tiles' nodes read up to 2.59% on VDD and 2.63% on VSS, most of it on the tiles' M5 supply straps between their centre row, where sign-off's analysis draws each tile's current, and the top's M6 straps 5.4 um away. `signoff/pending` lists the miss, and the top's verdict is SIGNOFF OPEN, so the macro is not signed off. The hand-off views that `make handoff` writes are those of this layout.
-
-Commits 3f6d09e to 082af45 give the top's grid M6 straps over each tile from the tile's own macro grid: thirteen pairs on a 4.5 um pitch, one of them on the tile's centre row, with vias of their own to the M7 straps (the plan's Power grid). OpenROAD's own drop analysis on the final database of `release-1.2`, with the grid drawn again and sign-off's bumps, resistances and power, read 1.47% on VDD and 1.75% on VSS with them, against 2.59% and 2.63% with the old straps, the same figures as sign-off's on that layout (`runs/release-1.3.rst`). Sign-off has not yet read a layout with this grid.
-
-Run `release-1.3`, one `make signoff` from an empty build folder on the RTL of 0406cba and this grid, rebuilt the tile byte for byte as in `release-1.2` (SIGNOFF PASS again) and took the top through its clock tree with the figures of `release-1.2` (setup +15.6 ps at SS, hold +16.0 ps at FF). Its global route then left setup at -159.0 ps at SS, on paths from the ring register of the radius tracker, whose net the global router had sent about 360 um round the front end's strip and over the tiles to loads 65 to 105 um away. The run was stopped at the start of detailed routing (`runs/release-1.3.rst`). Global routing had spent most of its time on gcells under the top's M6 straps, where clock nets held to M6 and M7 found no horizontal track. Commit 3bf989f lets clock nets use M4 and M5 as well, and `make signoff` was started again in the same clone and build folder, from the top's floorplan.
+No ECO or metal-change script or patch stands outside the flow: the ECO stage of `make final-top` (`flow/samos_bps/eco*.tcl`) is part of every run, and the layout of `release-1.3` needs no other.
 
 ## Using the repository
 
@@ -109,14 +105,12 @@ The tile's stages ran beside a run of continuous integration, and took 47 minute
 
 The figures below come from run `release-1.2` unless a line names another run.
 
-- The RTL of commit 0406cba, with the register port's new reset wait, has no routed layout. The top's layout, its sign-off figures and the hand-off views are of the RTL of 53019cd, whose four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`. Run `release-1.3` took the new RTL through the top's global route and was stopped there at -159.0 ps of setup. The scan, four-state and flat-timing checks, the equivalence and crossing checks of sign-off and the routed timing of the new flags (three synchronizers into `clk` and one register of `clk_cfg`) have not been run on it.
-
-- The top's static drop at full load (power over the workload's load window, 173.2 mW) is 2.587% on VDD and 2.627% on VSS in `release-1.2`, against 2.0%, and the two levels' drops add to 2.867% and 2.883% against 2.5%. The worst points are the tiles: sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply straps (0.12 um wide), which the top's M6 straps, on the die's 10.8 um pitch, passed at 3.2 to 5.4 um, and most of the drop lay on that length of the tile's straps. The grid of 082af45 gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one on the centre row, and OpenROAD's analysis of it on the layout of `release-1.2` reads 1.47% and 1.75% (not sign-off's figure). No layout with this grid has been routed, so `signoff/pending` still lists the miss.
-- Detailed routing of the top took 116 minutes and its global routing 106, against 50.6 and 43.9 in `release-1.1`, with about the same violations after each detailed-route iteration, and `make signoff` from an empty build folder would now take about seven and a half hours. Most of the global route goes on rounds of extra iterations (15 in `release-1.2`, 11 in `release-1.3`) over single gcells where a few clock nets read a usage of about 200 against a capacity of about 20, and the rounds end only once the spaced rule has been taken off over 200 clock nets. The top's clock nets are held to M6 and M7 in global routing, and 18 of the 24 hotspots in `release-1.3`'s reports lie on an M6 supply strap, whose pair covers a whole gcell row, against 19% of the die's gcells (`runs/release-1.3.rst`). In `release-1.3` a signal net caught in such a hotspot left the global route 159 ps short. With the clock nets allowed on M4 and M5 as well (commit 3bf989f), the same clock-tree database routed globally in 26 s with no extra round and met setup after its repair. That has not yet been through detailed routing.
+- The top of `release-1.3`, the layout of the RTL of 0406cba, has no finished sign-off run with `signoff/pending` as it now stands, no hand-off views and no flat timing (Status). The hand-off views and the flat-timing figures in this README are of `release-1.2`, whose RTL's four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`.
+- `make signoff` from an empty build folder takes about 7 h 40 min (`release-1.3`), against 5.5 h. The top's global-route stage took 153 minutes, 143 of them in one hold repair, which routes each new hold buffer globally and estimates its parasitics at once, about 5 s for each endpoint visit over 1,542 endpoints. A trial that repaired hold on placement parasitics inside one incremental route took 508 s in place of 7,806 s with hold at +10.1 ps against +2.2 ps, but it stopped at global route and is not in the flow (`runs/release-1.3.rst`, Hold repair at global route). Detailed routing of the top took 112 minutes, against 50.6 in `release-1.1`, and the ECO 41 minutes.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
-- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off).
-- The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps) on this layout, where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. Global routing still takes the spaced rule off about 200 clock nets, most of them the register file's, to clear congestion in its crowded rows (GRT-0273), so a run whose routes there change can fail the check again.
-- The global-route stage's hold repair stops short of its 16 ps margin (+11.3 ps at FF), so the ECO still adds hold buffers (9 here) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage (`release-1.1`), 2,792 of them on scan inputs of the register file's word registers.
+- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off, +5.5 ps in `release-1.3`). In `release-1.3` the tracker's paths read +1.8 ps after the global-route stage's repair.
+- The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps in `release-1.2`, 24.6 ps in `release-1.3`), where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. In `release-1.2` global routing took the spaced rule off about 200 clock nets to clear congestion in the register file's crowded rows (GRT-0273). With the clock nets on M4 to M7 (`release-1.3`) it took the rule off none, but a run whose routes there change can fail the check again.
+- The global-route stage's hold repair stops short of its 16 ps margin (+11.3 ps at FF), so the ECO still adds hold buffers (9 here) where the plan asks for none in the normal case. In `release-1.3` the stage ended at +2.2 ps (RSZ-0064), and the ECO added 41 hold buffers. The top carries about 12,000 hold buffers after the clock-tree stage (`release-1.1`), 2,792 of them on scan inputs of the register file's word registers.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
 - The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stood 9.9 ps earlier than the one of the top with the tile's views in `release-1.1`, and hold there read 67.7 ps flat against 77.6 ps with the views (53.0 ps flat in `release-1.2`). The views themselves agree with flat timing on those paths once the reference is the same.
 - With `test_mode` high (scan capture) the restructured tracker loads each ring's own update where the frozen one loaded the decided ring's into all eight, so the equivalence proof holds `test_enable` low and covers mission mode only.
