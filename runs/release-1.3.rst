@@ -241,8 +241,11 @@ The rebuild
      - 3.4, 8.3, 11.1 and 18.2 minutes
      - setup +15.6 ps at SS and hold +16.0 ps at FF after the clock tree, as in the first start
    * - top global route
-     - still running at the end of the session
-     - its hold repair's log repeats that of the second start (the landing register at +2.142 ps)
+     - 134.8 minutes, 126 of them in one ``repair_timing``
+     - as in the second start: 496,434 um of wire, setup 0.0 ps at SS and hold +2.2 ps at FF after the repair, tracker +1.8 ps, 68,220 cells
+   * - top detailed route
+     - started at 15:44 UTC, still running at the end of the session
+     -
 
-So far the rebuild gives the first start's figures on the new machine. A session that finds its build folder can let ``make signoff`` go on from the last finished stage.
+So far the rebuild gives the earlier starts' figures on the new machine, stage for stage. A session that finds its build folder can let ``make signoff`` go on from the last finished stage.
 

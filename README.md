@@ -35,7 +35,7 @@ Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its releas
 
 The RTL is now frozen at commit 0406cba. Since release 1.1 it changed the reset behaviour at the ports twice: `m_axis_tvalid` is low while `rst_n` is low (commit 53019cd), and the register port's `clk` side leaves each reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The four-phase handshake of 53019cd could perform a write three times after three resets of minimum length a few cycles of `clk_cfg` apart at 20:1 and slower `clk_cfg`. The bench's `reset_bursts` run sweeps that case at 20:1 and at 50:1 and passes on 0406cba, and its sweep at 20:1 fails on 53019cd. An access after a reset completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, `make measure-port-reset-time`).
 
-Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, in one `make signoff` from an empty build folder that was started again twice in the same clone and build folder (`runs/release-1.3.rst`). The tile's layout is byte for byte that of `release-1.2` and gave SIGNOFF PASS. The top's static drop now meets its 2.0% (1.46% on VDD, 1.75% on VSS), and its sign-off run failed only on the pending row of that drop and on the figures recorded from `release-1.2`. The row was taken out (commit 9f83f36) and the top's sign-off run started again with `--record`, but the session stopped during it and the machine was then replaced, which took the build folder with it. So the top of `release-1.3` has no SIGNOFF PASS, `runs/signoff.csv` still holds the figures of `release-1.2`, and no hand-off views of this layout exist. `make signoff` was started again from an empty build folder on the new machine and gave the first start's figures up to the top's clock tree (`runs/release-1.3.rst`, The rebuild).
+Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, in one `make signoff` from an empty build folder that was started again twice in the same clone and build folder (`runs/release-1.3.rst`). The tile's layout is byte for byte that of `release-1.2` and gave SIGNOFF PASS. The top's static drop now meets its 2.0% (1.46% on VDD, 1.75% on VSS), and its sign-off run failed only on the pending row of that drop and on the figures recorded from `release-1.2`. The row was taken out (commit 9f83f36) and the top's sign-off run started again with `--record`, but the session stopped during it and the machine was then replaced, which took the build folder with it. So the top of `release-1.3` has no SIGNOFF PASS, `runs/signoff.csv` still holds the figures of `release-1.2`, and no hand-off views of this layout exist. `make signoff` was started again from an empty build folder on the new machine and gave the earlier starts' figures up to the top's global route, where it stood in detailed routing at the end of the session (`runs/release-1.3.rst`, The rebuild).
 
 No ECO or metal-change script or patch stands outside the flow: the ECO stage of `make final-top` (`flow/samos_bps/eco*.tcl`) is part of every run, and the layout of `release-1.3` needs no other.
 
