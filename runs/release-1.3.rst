@@ -244,7 +244,7 @@ The rebuild
      - 134.8 minutes, 126 of them in one ``repair_timing``
      - as in the second start: 496,434 um of wire, setup 0.0 ps at SS and hold +2.2 ps at FF after the repair, tracker +1.8 ps, 68,220 cells
    * - top detailed route
-     - started at 15:44 UTC, still running at the end of the session
+     - started at 15:38 UTC, still running at the end of the session
      -
 
 So far the rebuild gives the earlier starts' figures on the new machine, stage for stage. A session that finds its build folder can let ``make signoff`` go on from the last finished stage.
