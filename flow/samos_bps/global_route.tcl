@@ -12,8 +12,27 @@ global_route -start_incremental
 detailed_placement -max_displacement {80 80}
 global_route -end_incremental
 
+# setup on the global-route estimate
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold on the placement estimate inside one incremental route. On the
+# global-route estimate every hold buffer is routed globally and its
+# parasitics estimated as soon as it is placed, about 5 s for each endpoint
+# visit, 143 minutes over the top's 1,542 endpoints. With the placement source
+# set inside the incremental route, only the nets that the repair makes are
+# estimated from placement; every net routed before keeps its global-route
+# parasitics. set_parasitics_src is an internal command of OpenROAD's
+# estimator.
+est::set_parasitics_src placement
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement -max_displacement {80 80}
+global_route -end_incremental
+
+# what is left of hold on the global-route estimate of the new nets
+estimate_parasitics -global_routing
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement -max_displacement {80 80}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
