@@ -256,8 +256,10 @@ signoff-tile:
 flow-top:
 	$(MAKE) -j1 --no-print-directory -C $(ROOT) final-top picture-top
 
+# RECORD=1 writes the top's figures to runs/signoff.csv in place of comparing
+# them, for a release run whose layout changed.
 signoff-top:
-	cd $(ROOT) && signoff run signoff/samos_bps.toml -j 12 --out build/signoff/samos_bps
+	cd $(ROOT) && signoff run signoff/samos_bps.toml -j 12 $(if $(filter 1,$(RECORD)),--record) --out build/signoff/samos_bps
 
 # The committed pictures in runs/ are written by these generators.
 .PHONY: pictures

@@ -53,7 +53,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make eco-top-rerun` | the ECO stage alone on the routed top in the build folder, whatever its stamps say |
 | `make handoff` | the hand-off views of both levels and the power report in `build/handoff/` (listed under Hand-off views) |
 | `make check-equiv`, `make check-equiv-case` | the proof that the restructured radius tracker and angle scaling, wired as the top wires them, match the frozen pair at every output that the top reads in every cycle after reset in mission mode (bounded proofs across four reset edges, then induction on the kit's clock-gate model), and the proof's rejection of a tracker variant that reads the step size one cycle early; both run in `make test` |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at each level (the tile's beside the top's flow), the hand-off views and the project's own checks (scan shift, four-state and the clock-gate check beside the top's sign-off run, power ratios in the hand-off, flat timing beside it); each stage appends its wall time and thread count to `times.txt` in its level's stamp folder |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at each level (the tile's beside the top's flow), the hand-off views and the project's own checks (scan shift, four-state and the clock-gate check beside the top's sign-off run, power ratios in the hand-off, flat timing beside it); each stage appends its wall time and thread count to `times.txt` in its level's stamp folder; with `RECORD=1` the top's sign-off run writes its figures to `runs/signoff.csv` in place of comparing them (a release whose layout changed) |
 | `make measure-port-reset-time` | the register port's access time after a reset, at four clock ratios and six phases of `clk_cfg` (Icarus, the port and its reset synchronizers alone); it prints the figure and judges nothing |
 | `python3 -m model.tracking` | the hold share and slip rate of the unwrap across Es/N0 (run `model-tracking`) |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the model |
