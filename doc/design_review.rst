@@ -191,7 +191,7 @@ The closure change after release 1.0 (the radius tracker's restructure, the in-p
      - serious
      - The double-width rule was to apply above the leaf level only, while release 1.0's slow clock pins were on leaf nets (a leaf estimated under 40 ps routed at 82.7 ps in ``top-landing-3``). A leaf routed slow on the default rule has no fix after routing, since no clock net is edited then, and one wire model for all clock nets cannot match trunks and leaves routed with different rules.
      - The clock-tree stage limits each leaf's diameter and fanout so that it meets the slew at SS with the default rule, and the tree's wire model follows each part's rule. The routed slew at every clock-tree pin is read after detailed routing, before the ECO, and a leaf over 55 ps at TT, 5 ps inside sign-off's limit, sends the run back to the clock-tree stage.
-     - The routed clock-tree slew check before the ECO (``make clock-slew-top``), which rejects release 1.0's routed top, and the sign-off clocks figure. The plan's target of 50 ps at TT for that figure is met in ``release-1.2`` (38.0 ps) and in ``release-1.3`` (24.6 ps in the routed clock-tree slew check, whose sign-off figure was not kept), and was missed in ``release-1.1`` (54.7 ps).
+     - The routed clock-tree slew check before the ECO (``make clock-slew-top``), which rejects release 1.0's routed top, and the sign-off clocks figure. The plan's target of 50 ps at TT for that figure is met in ``release-1.2`` (38.0 ps) in ``release-1.3`` (24.6 ps in the routed clock-tree slew check, whose sign-off figure was not kept) and in ``release-1.4`` (25.2 ps at sign-off), and was missed in ``release-1.1`` (54.7 ps).
    * - D2
      - rejected
      - The clock-pin slew target named no corner, while the requirements ask for every clock-tree pin to be measured at every corner and mode and the tree to be built for SS.

@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). These notes and the interface document describe the RTL frozen at commit 0406cba. The views are written from the final databases of run ``release-1.2``, on the RTL of 53019cd, whose register port left each reset through a four-phase handshake that can perform a write three times after three quick resets at 20:1 and slower ``clk_cfg``. In that run the tile gave SIGNOFF PASS and the top passed every check of sign-off but its static drop at full load. Run ``release-1.3`` laid out the RTL of 0406cba and met the top's drop (Static IR drop), but its top has no finished sign-off run with the drop's pending row removed and no views, so the top is not signed off and the macro is not fit for integration on that count. The other targets that are not met stand in the README's list of open items. The last signed-off release, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). These notes and the interface document describe the RTL frozen at commit 0406cba, and the views are written from the final databases of run ``release-1.4``, its layout, in which both levels gave SIGNOFF PASS (``runs/release-1.4.rst``). The targets that are not met stand in the README's list of open items. The last release made before it, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times; its top misses the 2.0% static drop.
 
 Outline
 -------
@@ -160,22 +160,22 @@ The specification allows a static drop of 2.5% on each rail, split as 0.5% in th
    * - tile
      - 0.5%
      - VDD 0.28%, VSS 0.26% (9.1 mW)
-     - ``release-1.3``
+     - ``release-1.4``
    * - top
      - 2.0%
      - VDD 1.46%, VSS 1.75% (173.9 mW with the tiles)
-     - ``release-1.3``
+     - ``release-1.4``
    * - sum
      - 2.5%
      - VDD 1.74%, VSS 2.01%
-     - ``release-1.3``
+     - ``release-1.4``
 
-The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's grid gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one of them on that row (Supply above). In ``release-1.3`` the worst nodes are those of tile 10 on VDD (1.46%) and tile 3 on VSS (1.75%). The top's own cells read at most 1.37% on VDD and 1.51% on VSS, at clock buffers in the spine's west end near (65, 147) um. In ``release-1.2``, whose M6 straps over the tiles ran on the die's 10.8 um pitch and passed that row at 3.2 to 5.4 um, the tiles' nodes read up to 2.59% and 2.63%.
+The top's worst points are the tiles. Sign-off's analysis draws each tile's current at the centre row of the tile's fourteen M5 supply pins (straps 0.12 um wide), and the top's grid gives each tile thirteen M6 pairs of its own on a 4.5 um pitch, one of them on that row (Supply above). In ``release-1.4``, as in ``release-1.3``, the worst nodes are those of tile 10 on VDD (1.46%) and tile 3 on VSS (1.75%). In ``release-1.3`` the top's own cells read at most 1.37% on VDD and 1.51% on VSS, at clock buffers in the spine's west end near (65, 147) um. In ``release-1.2``, whose M6 straps over the tiles ran on the die's 10.8 um pitch and passed that row at 3.2 to 5.4 um, the tiles' nodes read up to 2.59% and 2.63%.
 
 Power
 -----
 
-Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (the hand-off's power report of ``release-1.2``):
+Standard-cell power at TT, with the testbench's activity on the final netlists and extracted parasitics (the hand-off's power report of ``release-1.4``):
 
 .. list-table::
    :header-rows: 1
@@ -186,22 +186,22 @@ Standard-cell power at TT, with the testbench's activity on the final netlists a
      - macro
      - against full load
    * - full load, every tile at one symbol per cycle
-     - 27.4 mW
+     - 28.1 mW
      - 144.4 mW
-     - 171.8 mW
+     - 172.5 mW
      - 100%
    * - idle, clocks running
-     - 2.1 mW
+     - 2.2 mW
      - 2.7 mW
-     - 4.8 mW
+     - 4.9 mW
      - 2.8% (limit 15%)
    * - 16APSK at half rate on eight tiles
-     - 15.3 mW
+     - 15.6 mW
      - 37.6 mW
-     - 53.0 mW
-     - 30.8% (limit 45%)
+     - 53.3 mW
+     - 30.9% (limit 45%)
 
-The hand-off's power report (``make handoff``) gives these figures for the databases that it hands over. Its window opens once the pipeline is full (1241 to 3493 ns of the netlist run), and sign-off's IR figures above were read over its own load window of the same workload (173.2 mW against 171.8 mW here).
+The hand-off's power report (``make handoff``) gives these figures for the databases that it hands over. Its window opens once the pipeline is full (1241 to 3493 ns of the netlist run), and sign-off's IR figures above were read over its own load window of the same workload (173.9 mW against 172.5 mW here).
 
 Clocks
 ------
@@ -228,12 +228,12 @@ Clocks
      - 27 ps and 10 ps
      - asynchronous to ``clk``
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (38.0 ps at worst in ``release-1.2``). The mean insertion delay from the ``clk`` pin to the top's registers is 566.8 ps at SS, 425.2 ps at TT and 343.5 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and wires, early and late. ``clk`` must be at least as fast as ``clk_cfg``. Sign-off holds the slew at every register clock pin to 60 ps at TT (25.2 ps at worst in ``release-1.4``). The mean insertion delay from the ``clk`` pin to the top's registers is 640.7 ps at SS, 479.9 ps at TT and 387.9 ps at FF (``clock_arrival_clk_func_*_ns`` of that run). Every path between the two clocks passes a synchronizer and is bounded by one ``clk`` period.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 39.0 ps at SS in ``release-1.2``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
+Port budgets count from the mean clock arrival at the top's registers, not from the clock pin. The SDC takes that reference with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which names as reference pin the register clock pin nearest the mean arrival at every corner, and sign-off holds the registers on port paths within 5% of the period (44.4 ps) of that mean (within 23.5 ps at SS in ``release-1.4``). At the chip, an input budget is therefore the time after the clock edge as it reaches the macro's registers, and the chip's clock tree must balance the ``clk`` pin against the macro's insertion delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ Mission mode holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1,
      - ``clk_cfg``
      - the ``clk_cfg`` flops
 
-In ``release-1.3`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 or 3,042 in each of the chains 0 to 15 (the tile's and 483 or 484 of the top's ``clk`` flops) and 87 in the configuration chain, 48,746 scan flops in all, shifted in 3,298 cycles at 10 ns.
+In ``release-1.4`` the scan shift check (``make CHECK_STAGE=final check-scan``) found 2,558 flops in the tile's chain, 3,041 or 3,042 in each of the chains 0 to 15 (the tile's and 483 or 484 of the top's ``clk`` flops) and 87 in the configuration chain, 48,746 scan flops in all, shifted in 3,298 cycles at 10 ns.
 
 Views
 -----

@@ -622,7 +622,7 @@ Each stage's repair keeps the margin that the stages after it were measured to t
      - 7.6 ps in ``top-landing-4`` (+1.6 to -6.0 ps on a tile's landing register, whose input net the ECO routed anew), which the repair did not see, since it read the fast corner on estimated parasitics; a gain of 0.2 ps in ``top-landing-8`` (+8.4 to +8.6 ps), with each corner's extraction read
      - 8 ps
 
-Each margin is the larger loss of the first runs with about a quarter added, rounded up. Setup is repaired again at global route, so the clock tree's setup margin only keeps that repair small, and the loss that reaches the ECO is the one from global route. The global-route estimate read slower than the routed layout in four of five runs, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing mostly does not take. ``top-landing-7`` lost 3.0 ps there, on the minimum tree's column compare, which the ECO's margin of 5 ps covers. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree). On the spaced rule routing took 1.9 to 5.4 ps of hold at FF, so the margins stand, but the global-route stage's hold repair stops short of its 16 ps (+2.4 ps at FF in ``top-landing-8``), and the ECO then adds the hold buffers that the margin was to make unneeded (26 in ``top-landing-8``). The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
+Each margin is the larger loss of the first runs with about a quarter added, rounded up. Setup is repaired again at global route, so the clock tree's setup margin only keeps that repair small, and the loss that reaches the ECO is the one from global route. The global-route estimate read slower than the routed layout in four of five runs, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing mostly does not take. ``top-landing-7`` lost 3.0 ps there, on the minimum tree's column compare, which the ECO's margin of 5 ps covers. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree). On the spaced rule routing took 1.9 to 5.4 ps of hold at FF, so the margins stand, but the global-route stage's hold repair stops short of its 16 ps (+2.4 ps at FF in ``top-landing-8``), and the ECO then adds the hold buffers that the margin was to make unneeded (26 in ``top-landing-8``). Since ``release-1.4`` the stage repairs hold on the placement estimate of the new nets inside one incremental route, then once more on the global-route estimate, since on the global-route estimate alone every hold buffer was routed as soon as it was placed, which took 143 minutes in ``release-1.3``. It ended at +10.1 ps at FF, routing took about 22 ps from the worst endpoints (-11.8 ps on 38 endpoints), and the ECO added 45 hold buffers. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
 
 One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round. The router keeps its nets clear of special wiring by the spacing rules but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6), and in ``top-landing-4`` it reported clean routes that left 35 such violations beside kept wires. So each round's result, with every wire attached again, goes through the router's own checker (``eco_check.tcl``), and a kept net in a violation beside a routed net stays a regular routed net in the next round, which the router then holds to every rule and may change. On ``top-landing-4``'s routed top, freeing such nets to be routed anew did not converge, because each freed net broke the rule beside other kept wires (50, then 36 violations in two rounds), and blocking the violations' spots left the router 9 violations that it could not remove. Where the other net is a clock net or the grid, which stay as they are, the spot is blocked for the next round's routing, and so is the spot of a violation that the router itself leaves against a clock wire. The stage allows eight rounds.
 
@@ -640,4 +640,4 @@ The self-checking top-level testbench compares every output with vectors generat
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 0406cba, the RTL of run ``release-1.3``. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 0bc3218. The whole sign-off runs of both levels on the routed databases (``tile-route-1``, ``top-closure-1``) then left setup open on one path, from the outer-row tiles into the column minima. The landing stage of the tile minima (Minimum and unwrap) is the one change of the RTL since, and it raises the latency from 48 to 49 cycles. No module of the tile's hierarchy changed, only the package's latency constant. The RTL was frozen again at commit a913b55. Release 1.0 then missed setup at SS by 3.4 ps on the tracker's decision path, from a learned radius through the ring decision and the 8:1 select of the ring's constants into the phase offset register, and three runs with different clock trees and ECO margins had missed on the tracker by -38.5, -3.4 and -4.2 ps. The restructure of the tracker (Ring decision and radius tracker) is the one change of the RTL since. It touches ``bps_ring_track``, ``bps_angle_scale`` and the wiring between them, and leaves the latency and every mission-mode output of the top unchanged. The phase offsets now go to the scaling stage, which takes them off the angle for every ring, and the tracker hands it the registered ring. The change adds the 240 flops of the table copy and the per-ring differences and their sixteen clock gates, less the 30 flops of the constants and the 14 of the held angle. The RTL was frozen again at commit 84bff51. The reset behaviour at the ports is the one change since: ``m_axis_tvalid`` drops with ``rst_n``, and the register port left each reset through a four-phase handshake. It touches ``bps_reset_sync``, ``bps_cordic_rotate``, ``bps_cfg_port`` and ``samos_bps``, adds four flops to the top, and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 53019cd, the RTL of run ``release-1.2``. The bench's ``reset_bursts`` then showed that handshake performing a write three times after three resets of minimum length at 20:1. Commit 0406cba replaces it with the wait of Clocks, resets and modes. It touches ``bps_cfg_port`` and ``samos_bps`` only, takes the eight flops of the handshake out of the top (four of them in its two synchronizers) and adds seven (the pending flag and three synchronizers of two flops), and leaves the tile, the latency and every output outside resets unchanged. The RTL was frozen again at commit 0406cba, the RTL of runs ``release-1.3`` and ``release-1.4``; the layout of ``release-1.4`` gave SIGNOFF PASS at both levels. A later change of the RTL needs a reason from a report, a review or a failing test.

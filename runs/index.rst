@@ -381,7 +381,7 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
    * - ``release-1.3``
      - both
      - 3f6d09e, eea8dc3, 082af45, 3bf989f, cc3e124 and 9f83f36, RTL of 0406cba
-     - ``make signoff`` from an empty build folder, started again at the top's floorplan for the tiles' M6 pairs and for the clock nets on M4 to M7, then at detailed routing; the tile to SIGNOFF PASS (its layout that of ``release-1.2``), the top to GDS; the top's sign-off failed only on the pending row of its met drop (1.46% and 1.75%) and on the record, and its second sign-off run was lost with the machine; rebuilt from an empty build folder on a new machine up to the top's global route
+     - ``make signoff`` from an empty build folder, started again at the top's floorplan for the tiles' M6 pairs and for the clock nets on M4 to M7, then at detailed routing; the tile to SIGNOFF PASS (its layout that of ``release-1.2``), the top to GDS; the top's sign-off failed only on the pending row of its met drop (1.46% and 1.75%) and on the record, and its second sign-off run was lost with the machine; rebuilt from an empty build folder on a new machine up to the top's detailed routing, then lost with that machine too
      - +5.5 at sign-off (tile +13.8)
      - 0
      - met in sign-off's slack check, +9.2 in the ECO stage (tile +9.1)
@@ -390,3 +390,15 @@ Each row is a run that decided something. Slack is at SS in ``func`` unless the 
      - 68,262 after the ECO, 19,247 in each tile
      - -
      - release-1.3.rst
+   * - ``release-1.4``
+     - both
+     - b38e2d3 (tile) and e48642c, RTL of 0406cba
+     - the tile to its views, then ``make signoff RECORD=1`` in the same clone and build folder, from an empty build folder; the top's global-route hold repair on the placement estimate of the new nets (10 minutes against 153); SIGNOFF PASS at both levels, the project's checks, flat timing (+8.9 ps setup, +8.2 ps hold) and the hand-off
+     - +8.9 at sign-off (tile +13.8)
+     - 0
+     - +8.2 at sign-off (tile +9.1)
+     - 0
+     - 0 after detailed routing
+     - 68,430, 19,247 in each tile
+     - 8,736.7 (top's cells)
+     - release-1.4.rst

@@ -204,7 +204,7 @@ Of the global-route stage's 153 minutes, 143 went to the hold repair of ``repair
 
 The same stage was read again on a copy of the clock-tree database, in a folder of its own at 2 threads. The iteration count is one visit of an endpoint under the 16 ps margin, worst first, and the first pass visits every one of the 1,542. The landing register (tile 12's ``lm_sum[9]``, driving the register's D pin over 15.9 fF of wire) started at -20.0 ps at FF, with +629 ps of setup, and one visit puts at most one buffer on its path, which lifted it to +2.1 ps. The later visits repaired other endpoints, about one buffer each, while the worst slack waited for the second pass. Each visit cost about 5 s, because every hold buffer was routed globally and its parasitics estimated at once, where the clock-tree stage's repair on placement parasitics costs about 0.05 s. The database gained 1,594 hold buffers, against the 21 that the log reports. The landing register ended at +31.0 ps, and the +2.2 ps of the report is the register file's ``active_base[9]``.
 
-A trial from the same database split the repair: setup first on the global-route estimate, then hold with the new nets on the placement estimate inside one incremental route (``est::set_parasitics_src placement``, an internal command of OpenROAD's estimator, so that every net routed before keeps its global-route parasitics), then hold again on the global-route estimate. The repair took 508 s in place of 7,806 s, at 2 threads in place of 14, with setup 0.0 ps at SS and hold +10.1 ps at FF against +2.2 ps, 1,660 hold buffers and no RSZ-0064. The trial stopped at global route, so what routing takes from its hold is not known. The change is not in the flow, because the release's layout must rebuild from the committed scripts, and it stands in the README's open items.
+A trial from the same database split the repair: setup first on the global-route estimate, then hold with the new nets on the placement estimate inside one incremental route (``est::set_parasitics_src placement``, an internal command of OpenROAD's estimator, so that every net routed before keeps its global-route parasitics), then hold again on the global-route estimate. The repair took 508 s in place of 7,806 s, at 2 threads in place of 14, with setup 0.0 ps at SS and hold +10.1 ps at FF against +2.2 ps, 1,660 hold buffers and no RSZ-0064. The trial stopped at global route, so what routing takes from its hold is not known. The change was kept out of the flow while this release's layout had to rebuild from the committed scripts. Commit a19795a puts it in the flow for run ``release-1.4``.
 
 Sign-off
 --------
@@ -247,5 +247,5 @@ The rebuild
      - started at 15:38 UTC, still running at the end of the session
      -
 
-So far the rebuild gives the earlier starts' figures on the new machine, stage for stage. A session that finds its build folder can let ``make signoff`` go on from the last finished stage.
+Up to the top's detailed routing the rebuild gave the earlier starts' figures on the new machine, stage for stage. The session then stopped, and the machine was replaced once more, which took this build folder with it. A full ``make signoff`` of this flow takes about 7 h 40 min, more than a session leaves after its start, so the layout of this release was not built again. Run ``release-1.4`` takes the same RTL and tile through the top with the hold repair of the global-route stage changed as in the trial above (``runs/release-1.4.rst``).
 

@@ -21,16 +21,16 @@ samos_bps,bench_latency_cycles,49
 samos_bps,bench_load_end_ns,3555
 samos_bps,bench_load_start_ns,1290
 samos_bps,bench_symbols_per_kcycle,1000
-samos_bps,cell_area_um2,8819.88
+samos_bps,cell_area_um2,8736.72
 samos_bps,core_area_um2,94896.6
 samos_bps,die_area_um2,97579
-samos_bps,excepted_endpoints,405
+samos_bps,excepted_endpoints,409
 samos_bps,exceptions,18
-samos_bps,hold_slack_ns,0.008288
+samos_bps,hold_slack_ns,0.008153
 samos_bps,max_delays_ns,0.888
 samos_bps,period_ns,0.888
-samos_bps,power_mw,173.204
-samos_bps,setup_slack_ns,0.007436
-samos_bps,synth_cells,47431
-samos_bps,timed_endpoints,33361
-samos_bps,wire_length_um,421251
+samos_bps,power_mw,173.931
+samos_bps,setup_slack_ns,0.008885
+samos_bps,synth_cells,47065
+samos_bps,timed_endpoints,33357
+samos_bps,wire_length_um,403195

@@ -4,30 +4,30 @@ Samos-BPS is a blind-phase-search carrier tracker for the APSK constellations of
 
 ![routed top: sixteen tiles, the top's M6 and M7 with the clock trunk, the keep-out at the south-east corner](runs/samos_bps_routed.png)
 
-The picture shows the routed top of run `release-1.3`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from its GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
+The picture shows the routed top of run `release-1.4`, drawn by `flow/samos_bps/picture.py` (the generator of `make pictures`) from its GDS. The placed top is in `runs/samos_bps_placed.png` and the routed tile in `runs/bps_tile_routed.png`, both from the same run.
 
 ## Targets and results
 
-Every figure comes from run `release-1.2`, the layout of the RTL frozen at commit 53019cd: one `make signoff` started on a clean clone of commit 09b37bc with an empty build folder, stopped in the top's detailed routing and continued at commit 3a18817, whose changes are documents only, the top's sign-off run and own checks after it at commit 7f10299, and the hand-off with its power check at commit 8a6e044, whose bench starts its symbol stream in a way that Verilator builds with the netlists (`runs/release-1.2.rst`). The top is not signed off. Rows that name run `release-1.3` come from the layout of the RTL frozen at commit 0406cba, whose top's last sign-off run failed only on a pending row and on the record, and whose second sign-off run did not end (see Status).
+Every figure comes from run `release-1.4`, the layout of the RTL frozen at commit 0406cba, in which both levels gave SIGNOFF PASS: the tile to its views from an empty build folder on a clean clone of b38e2d3, then `make signoff RECORD=1` in the same clone and build folder at e48642c, whose changes reach no tile stage (`runs/release-1.4.rst`).
 
 | target | specification | measured |
 |---|---|---|
 | main clock, tile | 888 ps at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps, hold at FF +9.1 ps |
-| main clock, top | the same | setup +7.4 ps at SS (the register port's read data), hold at FF +8.3 ps; `release-1.3`: setup +5.5 ps at SS, hold met at FF in sign-off's slack check, +9.2 ps in the ECO stage's extracted timing |
-| flat timing across the hierarchy | setup and hold at zero or better | setup +7.4 ps at SS, hold at FF +8.3 ps (target +5 ps) |
+| main clock, top | the same | setup +8.9 ps at SS (the register port's read data), hold at FF +8.2 ps |
+| flat timing across the hierarchy | setup and hold at zero or better | setup +8.9 ps at SS, hold at FF +8.2 ps (target +5 ps) |
 | latency | at most 56 cycles | 49 cycles (bench `workload`) |
 | throughput | one symbol per cycle | 1000 symbols per kcycle (bench `workload`) |
 | tile size | planned 22,000 cells | 19,247 placed cells at 10 test angles |
-| top size | planned 40,000 synthesized cells of its own | 47,431 cells at synthesis, 44,364 without buffers and ties (limit 80,100), 69,261 placed and routed |
+| top size | planned 40,000 synthesized cells of its own | 47,065 cells at synthesis, 44,037 without buffers and ties (limit 80,100), 68,430 placed and routed |
 | clock-pin slew, tile | at most 60 ps at TT | 29.7 ps |
-| clock-pin slew, top | at most 60 ps at TT | 38.0 ps; `release-1.3`: 24.6 ps in the flow's routed clock-tree slew check |
+| clock-pin slew, top | at most 60 ps at TT | 25.2 ps |
 | static IR drop, tile | 0.5% per rail | VDD 0.28%, VSS 0.26% over the load window (9.1 mW) |
-| static IR drop, top | 2.0% per rail | **VDD 2.59%, VSS 2.63% over the load window (173.2 mW), not met**, at the tiles' nodes; `release-1.3`, with the tiles' own M6 pairs: VDD 1.46%, VSS 1.75% (173.9 mW), the top's own cells at most 1.37% and 1.51% |
+| static IR drop, top | 2.0% per rail | VDD 1.46%, VSS 1.75% over the load window (173.9 mW), at the tiles' nodes |
 | idle power | at most 15% of full load | 2.8% (final netlists, extracted parasitics, TT, activity on 100% of pins) |
-| 16APSK half rate on 8 tiles | at most 45% of full load | 30.8% (full load 171.8 mW) |
-| clock-gated flops | at least 92% | 99.7% (48,595 of 48,755) |
-| SLVT share | at most 32% of cells | 5.1% of both levels' cells (top 1,794 of 69,261) |
-| `make signoff` from an empty build folder | within 5.5 hours | **about 7 h 40 min from the stage times of `release-1.3` (6 h 55 min of the two levels' flows, the top's sign-off and hand-off after them), not met**; 3 h 49 min in `release-1.1` |
+| 16APSK half rate on 8 tiles | at most 45% of full load | 30.9% (full load 172.5 mW) |
+| clock-gated flops | at least 92% | 99.7% (48,595 of 48,754) |
+| SLVT share | at most 32% of cells | 5.2% of both levels' cells (top 1,952 of 68,430) |
+| `make signoff` from an empty build folder | within 5.5 hours | 3 h 14 min (23:54 to 03:09 UTC, the tile's 31 minutes beside a run of continuous integration); 3 h 49 min in `release-1.1` |
 
 ## Status
 
@@ -35,9 +35,9 @@ Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its releas
 
 The RTL is now frozen at commit 0406cba. Since release 1.1 it changed the reset behaviour at the ports twice: `m_axis_tvalid` is low while `rst_n` is low (commit 53019cd), and the register port's `clk` side leaves each reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The four-phase handshake of 53019cd could perform a write three times after three resets of minimum length a few cycles of `clk_cfg` apart at 20:1 and slower `clk_cfg`. The bench's `reset_bursts` run sweeps that case at 20:1 and at 50:1 and passes on 0406cba, and its sweep at 20:1 fails on 53019cd. An access after a reset completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, `make measure-port-reset-time`).
 
-Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, in one `make signoff` from an empty build folder that was started again twice in the same clone and build folder (`runs/release-1.3.rst`). The tile's layout is byte for byte that of `release-1.2` and gave SIGNOFF PASS. The top's static drop now meets its 2.0% (1.46% on VDD, 1.75% on VSS), and its sign-off run failed only on the pending row of that drop and on the figures recorded from `release-1.2`. The row was taken out (commit 9f83f36) and the top's sign-off run started again with `--record`, but the session stopped during it and the machine was then replaced, which took the build folder with it. So the top of `release-1.3` has no SIGNOFF PASS, `runs/signoff.csv` still holds the figures of `release-1.2`, and no hand-off views of this layout exist. `make signoff` was started again from an empty build folder on the new machine and gave the earlier starts' figures up to the top's global route, where it stood in detailed routing at the end of the session (`runs/release-1.3.rst`, The rebuild).
+Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, and met the top's static drop, but its top's second sign-off run was lost with the machine, and its rebuild with the next machine (`runs/release-1.3.rst`). Run `release-1.4` builds the same RTL and tile with one change, the top's global-route stage's hold repair on the placement estimate of the new nets (commit a19795a), which took that stage from 153 to 10 minutes. Both levels gave SIGNOFF PASS (27 checks at the tile, 28 at the top), the project's checks passed and rejected their bad cases, flat timing met setup and hold, and the hand-off views were written from its final databases (`runs/release-1.4.rst`). `signoff/pending` still lists the tile's utilization (Open items), so `signoff run --release`, whose bars allow nothing open, was not run on it.
 
-No ECO or metal-change script or patch stands outside the flow: the ECO stage of `make final-top` (`flow/samos_bps/eco*.tcl`) is part of every run, and the layout of `release-1.3` needs no other.
+No ECO or metal-change script or patch stands outside the flow: the ECO stage of `make final-top` (`flow/samos_bps/eco*.tcl`) is part of every run, and the layout of `release-1.4` needs no other.
 
 ## Using the repository
 
@@ -77,14 +77,14 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 ## Wall time
 
-Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.2` on this machine (15 cores, 48 GB), in minutes:
+Each stage appends its wall time and thread count to `times.txt` in its level's stamp folder. The stage times of `release-1.4` on this machine (15 cores, 48 GB), in minutes:
 
 | level | synthesis | floorplan | placement | clock tree | global route | detailed route | ECO | final, views |
 |---|---|---|---|---|---|---|---|---|
-| tile, 4 threads and 8 for routing | 1.9 | 2.7 | 4.1 | 3.7 | 5.8 | 19.3 | - | 3.7, views 5.8 |
-| top, 4 threads and 14 for routing and the ECO | 3.9 | 9.3 | 11.1 | 17.1 | 106.2 | 122.8 | 39.8 | 10.2 |
+| tile, 4 threads and 8 for routing | 0.9 | 1.4 | 3.2 | 2.5 | 4.2 | 11.6 | - | 2.4, views 5.0 |
+| top, 4 threads and 14 for routing and the ECO | 2.6 | 5.5 | 7.6 | 11.7 | 10.0 | 41.2 | 18.9 | 7.2 |
 
-The tile's stages ran beside a run of continuous integration, and took 47 minutes to its views against 27 in `release-1.1`. The top's detailed-route stage is that of the second start of `make signoff`. The top's whole sign-off run took 42 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks. Continuous integration (`.ci/run`, `make -j3 test`) passed in 43.1 minutes on a clean clone of 800c598 (13 passed, the top's mutant check 724 s), with no other run beside it, and in 42.4 minutes on a clean clone of 082af45 (13 passed, the top's mutant check 892 s) beside the first stages of the top in `release-1.3`. In `release-1.1` the top's global and detailed routing took 43.9 and 50.6 minutes and `make signoff` 229.3 minutes in all.
+The tile's stages ran beside a run of continuous integration (31 minutes on a clean clone of e48642c, 13 passed), and took 31 minutes to its views. The tile's sign-off run went beside the top's flow. The top's whole sign-off run took 26 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks, and the hand-off with its power check 31 minutes beside flat timing (11 minutes). In `release-1.3` the top's global route took 153.2 minutes and its detailed route 112.3; the same stages took 10.0 and 41.2 minutes here, the first through the new hold repair. The tile's unchanged detailed route took 11.6 minutes here against 21.0 in `release-1.3`'s rebuild, so part of the second gain is the machine; the rest has not been explained.
 
 ## Layout of the repository
 
@@ -103,14 +103,12 @@ The tile's stages ran beside a run of continuous integration, and took 47 minute
 
 ## Open items
 
-The figures below come from run `release-1.2` unless a line names another run.
+The figures below come from run `release-1.4` unless a line names another run.
 
-- The top of `release-1.3`, the layout of the RTL of 0406cba, has no finished sign-off run with `signoff/pending` as it now stands, no hand-off views and no flat timing (Status). The hand-off views and the flat-timing figures in this README are of `release-1.2`, whose RTL's four-phase handshake can perform a write three times after three quick resets at 20:1 and slower `clk_cfg`.
-- `make signoff` from an empty build folder takes about 7 h 40 min (`release-1.3`), against 5.5 h. The top's global-route stage took 153 minutes, 143 of them in one hold repair, which routes each new hold buffer globally and estimates its parasitics at once, about 5 s for each endpoint visit over 1,542 endpoints. A trial that repaired hold on placement parasitics inside one incremental route took 508 s in place of 7,806 s with hold at +10.1 ps against +2.2 ps, but it stopped at global route and is not in the flow (`runs/release-1.3.rst`, Hold repair at global route). Detailed routing of the top took 112 minutes, against 50.6 in `release-1.1`, and the ECO 41 minutes.
 - The placed tile fills 59.8% of its rows, against the specification's start of 58%, which the floorplan check holds to within 0.6 points, the most that rounding the outline to the placement grid takes off it (the plan's Floorplan). The core holds the scan netlist at 57.5%, and placement removes 1,143 buffers of synthesis and adds 451 for its repairs, 87 um2 more in all. Sizing the core for 58% after placement would start the tile at 55.8%. `signoff/pending` lists the miss as `floorplan_tile_utilization` with its figure, and the check passes it only at that figure.
-- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +19.6 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+7.4 ps at sign-off, +5.5 ps in `release-1.3`). In `release-1.3` the tracker's paths read +1.8 ps after the global-route stage's repair.
-- The register file's clock leaves meet the routed slew check (38.0 ps at TT against its 55 ps in `release-1.2`, 24.6 ps in `release-1.3`), where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. In `release-1.2` global routing took the spaced rule off about 200 clock nets to clear congestion in the register file's crowded rows (GRT-0273). With the clock nets on M4 to M7 (`release-1.3`) it took the rule off none, but a run whose routes there change can fail the check again.
-- The global-route stage's hold repair stops short of its 16 ps margin (+11.3 ps at FF), so the ECO still adds hold buffers (9 here) where the plan asks for none in the normal case. In `release-1.3` the stage ended at +2.2 ps (RSZ-0064), and the ECO added 41 hold buffers. The top carries about 12,000 hold buffers after the clock-tree stage (`release-1.1`), 2,792 of them on scan inputs of the register file's word registers.
+- The plan asks for 40 ps of setup at SS on every tracker path after the clock-tree stage. The worst reads +21.2 ps into and out of `u_ring_track` (+21.3 ps in `release-1.1`). The two halves of the tracker's loop, from a radius register to the ring register and back, add up to a sum that does not change with the clock, so clock skew cannot take both to 40 ps, and the logic of each half would have to shorten. The worst path of the routed top is the register port's read data (+8.9 ps at sign-off). The tracker's paths read +1.8 ps after the global-route stage's repair.
+- The register file's clock leaves meet the routed slew check (25.2 ps at TT against its 55 ps, 38.0 ps in `release-1.2`), where release 1.1 read 54.7 ps and `top-grid-1` 116.6 ps. In `release-1.2` global routing took the spaced rule off about 200 clock nets to clear congestion in the register file's crowded rows (GRT-0273). With the clock nets on M4 to M7 (`release-1.3` and `release-1.4`) it took the rule off none, but a run whose routes there change can fail the check again.
+- The global-route stage's hold repair stops short of its 16 ps margin (+10.1 ps at FF), and routing takes about 22 ps more from the worst endpoints, so the ECO still adds hold buffers (45 on 38 endpoints at -11.8 ps) where the plan asks for none in the normal case. The top carries about 12,000 hold buffers after the clock-tree stage (`release-1.1`), 2,792 of them on scan inputs of the register file's word registers. The hold repair on the placement estimate calls `est::set_parasitics_src`, an internal command of OpenROAD's estimator, which a new OpenROAD may change or remove.
 - The top's clock rule keeps the minimum width with double spacing, because the extraction gives a wide wire the resistance of a minimum one while the estimates divide it by the width. The tile keeps its triple-width rule, with which it was signed off, so the same mismatch stands in the tile's own estimates.
 - The SDC's port budgets count from the register clock pin nearest the mean arrival, and flat timing chooses that pin among the tiles' registers too. On the paths from `scan_in` into the tiles at FF the flat reference stood 9.9 ps earlier than the one of the top with the tile's views in `release-1.1`, and hold there read 67.7 ps flat against 77.6 ps with the views (53.0 ps flat in `release-1.2`). The views themselves agree with flat timing on those paths once the reference is the same.
 - With `test_mode` high (scan capture) the restructured tracker loads each ring's own update where the frozen one loaded the decided ring's into all eight, so the equivalence proof holds `test_enable` low and covers mission mode only.
