@@ -1,7 +1,7 @@
 Samos-BPS integration
 =====================
 
-Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). These notes and the interface document describe the RTL frozen at commit 0406cba, and the views are written from the final databases of run ``release-1.4``, its layout, in which both levels gave SIGNOFF PASS (``runs/release-1.4.rst``). The targets that are not met stand in the README's list of open items. The last release made before it, 1.1 (commit 6fe8d2b), has the RTL of 84bff51, in which ``m_axis_tvalid`` stays high for up to three edges of ``clk`` after ``rst_n`` falls and a write held across ``rst_cfg_n`` and then ``rst_n`` can be performed three times; its top misses the 2.0% static drop.
+Samos-BPS is delivered as the hard macro ``samos_bps`` in ASAP7, a block with one supply pair (``VDD``, ``VSS``) that holds sixteen copies of the hardened tile ``bps_tile``. It takes one symbol per cycle of ``clk`` and returns each symbol 49 cycles later. The ports and their behaviour are specified in the interface document (Samos-BPS interface). These notes and the interface document describe the RTL frozen at commit 0406cba, and the views are written from the final databases of run ``release-1.4``, its layout, in which both levels gave SIGNOFF PASS (``runs/release-1.4.rst``). The targets that are not met stand in the README's list of open items.
 
 Outline
 -------

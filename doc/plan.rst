@@ -622,7 +622,7 @@ Each stage's repair keeps the margin that the stages after it were measured to t
      - 7.6 ps in ``top-landing-4`` (+1.6 to -6.0 ps on a tile's landing register, whose input net the ECO routed anew), which the repair did not see, since it read the fast corner on estimated parasitics; a gain of 0.2 ps in ``top-landing-8`` (+8.4 to +8.6 ps), with each corner's extraction read
      - 8 ps
 
-Each margin is the larger loss of the first runs with about a quarter added, rounded up. Setup is repaired again at global route, so the clock tree's setup margin only keeps that repair small, and the loss that reaches the ECO is the one from global route. The global-route estimate read slower than the routed layout in four of five runs, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing mostly does not take. ``top-landing-7`` lost 3.0 ps there, on the minimum tree's column compare, which the ECO's margin of 5 ps covers. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree). On the spaced rule routing took 1.9 to 5.4 ps of hold at FF, so the margins stand, but the global-route stage's hold repair stops short of its 16 ps (+2.4 ps at FF in ``top-landing-8``), and the ECO then adds the hold buffers that the margin was to make unneeded (26 in ``top-landing-8``). Since ``release-1.4`` the stage repairs hold on the placement estimate of the new nets inside one incremental route, then once more on the global-route estimate, since on the global-route estimate alone every hold buffer was routed as soon as it was placed, which took 143 minutes in ``release-1.3``. It ended at +10.1 ps at FF, routing took about 22 ps from the worst endpoints (-11.8 ps on 38 endpoints), and the ECO added 45 hold buffers. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
+Each margin is the larger loss of the first runs with about a quarter added, rounded up. Setup is repaired again at global route, so the clock tree's setup margin only keeps that repair small, and the loss that reaches the ECO is the one from global route. The global-route estimate read slower than the routed layout in four of five runs, so that stage repairs setup to zero, and a margin there would only size cells for a loss that routing mostly does not take. ``top-landing-7`` lost 3.0 ps there, on the minimum tree's column compare, which the ECO's margin of 5 ps covers. With 16 ps of hold in hand before routing, the routed top was to keep about 3 ps at FF, so that the ECO normally adds no hold buffer. In ``top-landing-4`` routing took 25.4 ps of hold at FF instead, from +10.6 ps at global route (where the repair had stopped short of its margin) to -14.8 ps. Most of that loss came from the width of the clock rule, which the estimates counted and the extraction did not (Clock tree). On the spaced rule routing took 1.9 to 5.4 ps of hold at FF, so the margins stand, but the global-route stage's hold repair stops short of its 16 ps (+2.4 ps at FF in ``top-landing-8``), and the ECO then adds the hold buffers that the margin was to make unneeded (26 in ``top-landing-8``). The stage repairs hold on the placement estimate of the new nets inside one incremental route, then once more on the global-route estimate, because on the global-route estimate alone every hold buffer is routed globally as soon as it is placed, which takes over two hours at the top. In ``release-1.4`` the stage ended at +10.1 ps at FF, routing took about 22 ps from the worst endpoints (-11.8 ps on 38 endpoints), and the ECO added 45 hold buffers. The tracker's paths are to keep 40 ps of setup at SS after the clock-tree stage, twice the most that routing and a full reroute took from them (20 ps in ``top-landing-3``).
 
 One scripted ECO stage then works on the extracted layout of the routed top and changes only what it must (``flow/samos_bps/eco.tcl``). Setup is repaired by threshold swaps first, since they keep the footprint, then by sizing, which is kept only where the free sites of the row hold the new footprint. Hold is repaired by buffers, which go into free sites away from the clock wires. Every routed instance is locked during legalization, and the stage fails if any instance other than the added ones moved. The signal nets of every cell added or resized, and of every cell that abuts one, are then routed anew (``eco_route.tcl``), with every other wire held as a fixed obstacle and attached again afterwards (``eco_release.tcl``). Clock nets are never rerouted. A round that leaves violations against kept wires frees those nets for the next round. The router keeps its nets clear of special wiring by the spacing rules but not by the corner spacing of M2 and M3 (M2.S.6, M3.S.6), and in ``top-landing-4`` it reported clean routes that left 35 such violations beside kept wires. So each round's result, with every wire attached again, goes through the router's own checker (``eco_check.tcl``), and a kept net in a violation beside a routed net stays a regular routed net in the next round, which the router then holds to every rule and may change. On ``top-landing-4``'s routed top, freeing such nets to be routed anew did not converge, because each freed net broke the rule beside other kept wires (50, then 36 violations in two rounds), and blocking the violations' spots left the router 9 violations that it could not remove. Where the other net is a clock net or the grid, which stay as they are, the spot is blocked for the next round's routing, and so is the spot of a violation that the router itself leaves against a clock wire. The stage allows eight rounds.
 

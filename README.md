@@ -35,7 +35,7 @@ Release 1.1 is commit 6fe8d2b, with the RTL frozen at commit 84bff51. Its releas
 
 The RTL is now frozen at commit 0406cba. Since release 1.1 it changed the reset behaviour at the ports twice: `m_axis_tvalid` is low while `rst_n` is low (commit 53019cd), and the register port's `clk` side leaves each reset only once the released flags of both `clk_cfg` reset synchronizers and a pending flag of `clk_cfg`, synchronized into `clk`, show that the `clk_cfg` side's reset from the same fall has acted, for any number, order and overlap of resets and at any clock ratio (the plan's Clocks, resets and modes). The four-phase handshake of 53019cd could perform a write three times after three resets of minimum length a few cycles of `clk_cfg` apart at 20:1 and slower `clk_cfg`. The bench's `reset_bursts` run sweeps that case at 20:1 and at 50:1 and passes on 0406cba, and its sweep at 20:1 fails on 53019cd. An access after a reset completes at most 13 edges of `clk_cfg` after the first edge that follows the rise (the interface's Register port, `make measure-port-reset-time`).
 
-Run `release-1.3` laid out that RTL with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, and the clock-net layers of 3bf989f, and met the top's static drop, but its top's second sign-off run was lost with the machine, and its rebuild with the next machine (`runs/release-1.3.rst`). Run `release-1.4` builds the same RTL and tile with one change, the top's global-route stage's hold repair on the placement estimate of the new nets (commit a19795a), which took that stage from 153 to 10 minutes. Both levels gave SIGNOFF PASS (27 checks at the tile, 28 at the top), the project's checks passed and rejected their bad cases, flat timing met setup and hold, and the hand-off views were written from its final databases (`runs/release-1.4.rst`). `signoff/pending` still lists the tile's utilization (Open items), so `signoff run --release`, whose bars allow nothing open, was not run on it.
+The signed-off layout of that RTL is run `release-1.4`, built from commit e48642c with the grid of 082af45, in which each tile's M6 straps come from its own macro grid, the clock nets on M4 to M7 (3bf989f) and the global-route stage's hold repair on the placement estimate of the new nets (a19795a). Both levels gave SIGNOFF PASS (27 checks at the tile, 28 at the top) with `signoff/pending` holding only the tile's utilization (Open items), the project's checks passed and rejected their bad cases, flat timing met setup and hold, and the hand-off views and power report were written from the databases that the sign-off runs read (`runs/release-1.4.rst`). `signoff run --release`, whose bars allow nothing open, was not run on it.
 
 No ECO or metal-change script or patch stands outside the flow: the ECO stage of `make final-top` (`flow/samos_bps/eco*.tcl`) is part of every run, and the layout of `release-1.4` needs no other.
 
@@ -84,7 +84,7 @@ Each stage appends its wall time and thread count to `times.txt` in its level's 
 | tile, 4 threads and 8 for routing | 0.9 | 1.4 | 3.2 | 2.5 | 4.2 | 11.6 | - | 2.4, views 5.0 |
 | top, 4 threads and 14 for routing and the ECO | 2.6 | 5.5 | 7.6 | 11.7 | 10.0 | 41.2 | 18.9 | 7.2 |
 
-The tile's stages ran beside a run of continuous integration (31 minutes on a clean clone of e48642c, 13 passed), and took 31 minutes to its views. The tile's sign-off run went beside the top's flow. The top's whole sign-off run took 26 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks, and the hand-off with its power check 31 minutes beside flat timing (11 minutes). In `release-1.3` the top's global route took 153.2 minutes and its detailed route 112.3; the same stages took 10.0 and 41.2 minutes here, the first through the new hold repair. The tile's unchanged detailed route took 11.6 minutes here against 21.0 in `release-1.3`'s rebuild, so part of the second gain is the machine; the rest has not been explained.
+The tile's stages ran beside a run of continuous integration (31 minutes on a clean clone of e48642c, 13 passed), and took 31 minutes to its views. The tile's sign-off run went beside the top's flow. The top's whole sign-off run took 26 minutes at 12 jobs beside the scan, four-state and clock-gate checks, DRC the longest of its checks, and the hand-off with its power check 31 minutes beside flat timing (11 minutes).
 
 ## Layout of the repository
 
